@@ -65,7 +65,7 @@ check-scan:
 # Clock tree, routing and the final database
 # The tree starts from the stitched scan chains once that stage exists.
 export CTS_INPUT = $(if $(wildcard flow/stitch.tcl),stitch,place)
-.PHONY: cts route eco final gds views signoff
+.PHONY: cts route eco final gds views signoff signoff-run own-checks
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
@@ -110,11 +110,21 @@ $(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/final/final.odb
 OWN_CHECKS = $(foreach check,check-power check-clock check-gating check-reset-x check-scan,\
 	$(if $(shell grep -h '^$(check):' $(MAKEFILE_LIST)),$(check)))
 
+# The own checks run beside the sign-off run, on fewer threads, and the target fails if either fails.
 signoff:
 	rm -rf $(BUILD_DIR)
 	$(MAKE) --no-print-directory gds views
-	$(call timed,signoff,signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS))
-	$(MAKE) --no-print-directory check-floorplan $(OWN_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-run own-checks || status=1; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
+
+signoff-run:
+	$(call timed,signoff,signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) > $(LOGS)/signoff.log 2>&1)
+	@tail -3 $(LOGS)/signoff.log
+
+own-checks:
+	$(MAKE) --no-print-directory -j1 -k NUM_THREADS=6 check-floorplan $(OWN_CHECKS)
 
 # Checks on the placed database
 check-floorplan:

@@ -4,6 +4,11 @@ source flow/setup.tcl
 load_stage $::env(CTS_INPUT)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Estimate clock wires on the trunk layers
+# Every clock net is routed on Metal4 and Metal5, and the platform's clock wire has about four times
+# their resistance, which put the estimated tree 0.4 ns later than the extracted one.
+set_wire_rc -clock -layer [lindex [split $::env(TRUNK_LAYERS) -] 0]
 estimate_parasitics -placement
 
 # Time the graph for the fanin search
@@ -37,10 +42,14 @@ puts "cts: [llength $ram_clocks] RAM clock pins taken off the tree"
 
 # Build the tree
 # Clusters of at most 8 sinks keep the leaves within the library's fanout limit of 8. The root buffer
-# of a small gated tree can still drive up to 32 sinks, and the ECO splits those.
+# of a small gated tree can still drive up to 32 sinks, and the ECO splits those. The part of the tree
+# ahead of the clock gates toggles even when the engine is idle, so the tree has no dummy loads and
+# no buffers larger than sg13g2_buf_8 below the root.
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
+    -dont_use_dummy_load \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
@@ -154,6 +163,114 @@ foreach entry $ram_clocks {
         $arrival $target [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]]
 }
 
+# Late arrivals of one clock at its register and RAM clock pins, as pairs of pin and time in ns
+proc sink_arrivals {clock corner} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp "^\\S+ $corner \\S+ $clock \\^" [$path tag]]} {
+                lappend arrivals [list $pin [expr {[$path arrival] * 1e9}]]
+            }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach entry [sink_arrivals $clock slow] {
+        if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects [lindex $entry 0]] ref_name]]} {
+            set total [expr {$total + [lindex $entry 1]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Put a clock buffer in front of some sinks of one net, placed at their centre
+proc delay_sinks {pins cell name} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [center [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set count [llength $pins]
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+
+# Delay the hclk tree to the mean arrival of clk
+# Scan shift drives both clock ports from one tester clock, so every path between the two domains is
+# timed there with the clocks in phase. The small hclk tree would arrive about 1.2 ns ahead of clk and
+# miss hold on hundreds of settings registers. Delay cells go between the port and the root buffer,
+# then clock buffers take up the rest. The functional mode is unaffected, since its crossings are timed
+# without clock latency and its port budgets follow the tree.
+set root_net [get_nets hclk]
+set delay_step $::env(CTS_HCLK_DELAY_STEP_NS)
+set added 0
+set cell ""
+for {set step 0} {$step < 24} {incr step} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival clk] - [mean_arrival hclk]}]
+    if {$step == 0} {
+        puts [format "cts: hclk arrives %.3f ns ahead of clk at slow" $gap]
+    } elseif {$cell eq $::env(CTS_HCLK_DELAY_CELL)} {
+        set delay_step [expr {$last_gap - $gap}]
+    }
+    if {$gap < $::env(CTS_TRIM_STEP_NS) / 2.0} {
+        break
+    }
+    set cell [expr {$gap > $delay_step ? $::env(CTS_HCLK_DELAY_CELL) : $::env(CTS_TRIM_BUFFER)}]
+    set loads [get_pins -of_objects $root_net -filter "direction == input"]
+    delay_sinks $loads $cell hclk_delay
+    set last_gap $gap
+    incr added
+}
+puts [format "cts: %d cells on the hclk root, hclk now %.3f ns from clk at slow" $added $gap]
+
+# Delay the early clk sinks into the skew window
+# The builder balances the gated branches against each other only coarsely, and the RAM clocks hang on
+# ungated nets that arrive before their gated registers. Each round puts one clock buffer in front of
+# the sinks of a net that arrive more than the window before the latest sink. A RAM gets a buffer of
+# its own beside its pins, even where two RAMs share a net, so that the long wire stays ahead of it.
+# The window is narrower than the limit, because the estimates and the extracted wires differ.
+set window $::env(CTS_SKEW_WINDOW_NS)
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals clk slow]
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set early {}
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {$arrival < $latest - $window} {
+            set group [get_full_name [get_nets -of_objects $pin]]
+            set cell [get_cells -of_objects $pin]
+            if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+                append group " [get_full_name $cell]"
+            }
+            dict lappend early $group $pin
+        }
+    }
+    puts [format "cts: trim round %d, latest %.3f ns, %d nets with sinks before %.3f ns" $round $latest \
+        [dict size $early] [expr {$latest - $window}]]
+    if {![dict size $early]} {
+        break
+    }
+    dict for {net pins} $early {
+        delay_sinks $pins $::env(CTS_TRIM_BUFFER) clock_trim
+    }
+}
+
 # Legalize the tree buffers
 detailed_placement
 set violations [check_placement -verbose]
@@ -200,7 +317,7 @@ proc tree_figures {stage} {
     }
     set buffers 0
     foreach inst [$::block getInsts] {
-        if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        if {[regexp {^(clkbuf|clkload|clock_trim|hclk_delay)} [$inst getName]]} {
             incr buffers
         }
     }

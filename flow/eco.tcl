@@ -34,6 +34,10 @@ proc extract_corners {name} {
     }
 }
 
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Report setup, hold and electrical misses, and count the endpoints that fail
 proc misses {stage} {
     set failing 0
@@ -60,45 +64,53 @@ proc misses {stage} {
     return [expr {$failing + $electrical + $antennas}]
 }
 
-# Put a delay cell in front of every hold endpoint with setup to spare
-# repair_timing -hold made no progress on global-route parasitics in the route stage, so hold is mended here.
+# Put delay cells in front of every hold endpoint with setup to spare
+# repair_timing -hold made no progress on global-route parasitics in the route stage, so hold is mended
+# here. Each endpoint gets as many cells as its miss needs at the fast corner, and no more than its
+# setup slack pays for at the slow one.
 proc pad_hold {cell} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
     # Collect the endpoints before any other timing query, which leaves the found paths invalid
-    set endpoints {}
+    set slacks $::shift_endpoints
     foreach corner $::env(CORNERS) {
         foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 2000 \
             -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN_NS)] {
-            lappend endpoints [get_property $path endpoint]
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
         }
     }
     set by_name {}
-    foreach pin [all_registers -data_pins] {
+    foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
         dict set by_name [get_full_name $pin] $pin
     }
     set unfound 0
-    foreach name $::shift_endpoints {
-        if {[dict exists $by_name $name]} {
-            lappend endpoints [dict get $by_name $name]
-        } else {
+    set cells 0
+    set skipped 0
+    dict for {name slack} $slacks {
+        if {![dict exists $by_name $name]} {
             incr unfound
+            continue
         }
-    }
-    puts "eco: $unfound shift hold endpoints not found among the register inputs"
-    set pins {}
-    foreach pin $endpoints {
-        if {[get_property $pin slack_max] >= $::env(HOLD_PAD_SETUP_NS)} {
-            dict set pins [get_full_name $pin] $pin
+        set pin [dict get $by_name $name]
+        set count [expr {max(1, int(ceil(($::env(HOLD_MARGIN_NS) - $slack) / $::env(HOLD_PAD_STEP_NS))))}]
+        set count [expr {min($count, int([get_property $pin slack_max] / $::env(HOLD_PAD_SETUP_NS)))}]
+        if {$count < 1} {
+            incr skipped
+            continue
         }
-    }
-
-    dict for {name pin} $pins {
         set box [[sta::sta_to_db_pin $pin] getBBox]
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        }
+        incr cells $count
     }
-    return [dict size $pins]
+    puts "eco: $unfound hold endpoints not found among the register inputs, $skipped without setup to spare"
+    return $cells
 }
 
 # List the hold misses of scan shift
@@ -111,23 +123,36 @@ if {$::env(ECO_STEP) eq "shift"} {
     foreach corner $::env(CORNERS) {
         foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 5000 \
             -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN_NS)] {
-            lappend endpoints [get_full_name [get_property $path endpoint]]
+            set name [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+                dict set endpoints $name $slack
+            }
         }
     }
     set file [open $::env(ECO_SHIFT_LIST) w]
-    puts $file [join [lsort -unique $endpoints] "\n"]
+    dict for {name slack} $endpoints {
+        puts $file [format "%s %.3f" $name $slack]
+    }
     close $file
-    puts "eco: [llength [lsort -unique $endpoints]] shift hold endpoints listed in $::env(ECO_SHIFT_LIST)"
+    puts "eco: [dict size $endpoints] shift hold endpoints listed in $::env(ECO_SHIFT_LIST)"
     exit
 }
 
 extract_corners eco_before
 set failing [misses eco_before]
 set file [open $::env(ECO_SHIFT_LIST)]
-set shift_endpoints [split [string trim [read $file]] "\n"]
+set shift_endpoints {}
+foreach line [split [string trim [read $file]] "\n"] {
+    if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+        dict set shift_endpoints $name $slack
+    } elseif {$line ne ""} {
+        utl::error FLW 60 "unreadable line in $::env(ECO_SHIFT_LIST): $line"
+    }
+}
 close $file
-incr failing [llength $shift_endpoints]
-puts "eco: [llength $shift_endpoints] hold endpoints from scan shift"
+incr failing [dict size $shift_endpoints]
+puts "eco: [dict size $shift_endpoints] hold endpoints from scan shift"
 
 # Repair only what still fails
 if {$failing == 0} {
@@ -196,8 +221,36 @@ global_connect
 # Define the clocks again, since the timer sees the new branches only then
 read_constraints $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# Buffer the long RAM output nets at the pin
+# The RAM outputs may drive 64 fF at the slow corner. Their capture flops lie up to 330 um away, and
+# repair_design cannot see that on the extracted nets, whose parasitics stay those of the whole wire.
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $::env(RAM_OUTPUT_BUFFER_UM) * $dbu} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        lassign [center [$iterm getBBox]] x y
+        insert_buffer -buffer_cell $::env(RAM_OUTPUT_BUFFER) -load_pins $loads -buffer_name ram_output \
+            -net_name ram_output_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr buffered
+    }
+}
+puts "eco: $buffered RAM outputs buffered at the pin"
+
+# Leave margin on capacitance, since the nets grow when they are routed again
+# The second pass mends the fanout of buffers that the setup repair merged.
+repair_design -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer"
+repair_design -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 set padded [pad_hold $::env(HOLD_PAD_CELL)]
 puts "eco: $padded delay cells on hold endpoints"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -239,6 +292,18 @@ global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
 set antennas [check_antennas -report_file $reports/eco_antenna.txt]
 puts "eco: $antennas antenna violations"
+
+# Add diodes on the real wires until no antenna violation is left
+# Jumpers on the routed block broke detailed routing, so the rounds use diodes only.
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_antenna.txt]
+    puts "eco: round $round of diodes, $antennas antenna violations"
+}
 
 save_stage eco
 

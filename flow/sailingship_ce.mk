@@ -47,12 +47,18 @@ export PLACE_DENSITY = 0.62
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
 
 # Clock tree
-export CTS_ROOT_BUFFER = sg13g2_buf_16
-export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_LEAF_BUFFER = sg13g2_buf_4
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER_UM = 60
 export CTS_BUFFER_DISTANCE_UM = 300
 export HOLD_MARGIN_NS = 0.05
+export CTS_HCLK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CTS_HCLK_DELAY_STEP_NS = 0.6
+export CTS_TRIM_BUFFER = sg13g2_buf_4
+export CTS_TRIM_STEP_NS = 0.1
+export CTS_SKEW_WINDOW_NS = 0.4
 
 # Routing
 export TRUNK_LAYERS = Metal4-Metal5
@@ -66,6 +72,10 @@ export HOLD_PAD_SETUP_NS = 1.0
 # ECO
 export CLOCK_MAX_FANOUT = 8
 export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
+export ECO_CAP_MARGIN_PCT = 15
+export RAM_OUTPUT_BUFFER = sg13g2_buf_4
+export RAM_OUTPUT_BUFFER_UM = 200
+export HOLD_PAD_STEP_NS = 0.2
 
 # Final views
 # Extracted capacitance is scaled by corner, as the kit's rules are nominal

@@ -39,8 +39,9 @@ set block [ord::get_db_block]
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Annotate parasitics: a SPEF beside the database, else extraction of the routed wires, else placement estimates
-set spef [file rootname $database].spef
+# Annotate parasitics: the final views' corner SPEFs, else extraction of the routed wires, else placement estimates
+# The views scale the extracted capacitance by corner, as the slow corner is the one judged.
+set views_spef [file join [file dirname [file dirname $database]] views $::env(DESIGN)]
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,10 +49,15 @@ foreach net [$block getNets] {
         break
     }
 }
-if {[file exists $spef]} {
-    set parasitics "extracted, read from $spef"
-    if {[catch {read_spef $spef} message]} {
-        give_up "cannot read $spef: $message"
+if {[file tail $database] eq "final.odb" && [file exists ${views_spef}_slow.spef]} {
+    set parasitics "extracted, read from ${views_spef}_CORNER.spef"
+    foreach corner $::env(CORNERS) {
+        if {![file exists ${views_spef}_$corner.spef]} {
+            give_up "${views_spef}_$corner.spef is missing"
+        }
+        if {[catch {read_spef -corner $corner ${views_spef}_$corner.spef} message]} {
+            give_up "cannot read ${views_spef}_$corner.spef: $message"
+        }
     }
 } elseif {$routed} {
     set parasitics "extracted with OpenRCX from the routed wires"

@@ -22,8 +22,8 @@ fail() {
 }
 
 # Take the final netlist when there is one
-if [[ -f $build/final/final.v ]]; then
-    netlist=$build/final/final.v
+if [[ -f $build/final/final.odb && -f $build/views/${DESIGN:-sailingship_ce}.v ]]; then
+    netlist=$build/views/${DESIGN:-sailingship_ce}.v
     stage="final netlist"
 elif [[ -f $build/synth/synth.v ]]; then
     netlist=$build/synth/synth.v

@@ -22,23 +22,24 @@ proc give_up {text} {
 
 # Read the netlist that was simulated
 # The final netlist is timed on its database with its parasitics, the synthesized one with pin loads only.
-if {[file tail $netlist] eq "final.v"} {
-    set database [file rootname $netlist].odb
-    set spef [file rootname $netlist].spef
+if {$::env(POWER_STAGE) eq "final netlist"} {
+    set database $build/final/final.odb
     if {![file exists $database]} {
-        give_up "$database is missing beside $netlist"
+        give_up "$database is missing for $netlist"
     }
     read_db $database
     read_constraints $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
-    if {[file exists $spef]} {
-        read_spef $spef
-        set parasitics "extracted, $spef"
-    } else {
-        source $platform/setRC.tcl
-        estimate_parasitics -placement
-        set parasitics "estimated from placement"
+
+    # Read the slow view's SPEF, and the nominal extraction at the typical corner
+    set spefs [list slow $build/views/${design}_slow.spef typ $build/final/nominal.spef]
+    dict for {corner spef} $spefs {
+        if {![file exists $spef]} {
+            give_up "$spef is missing"
+        }
+        read_spef -corner $corner $spef
     }
+    set parasitics "extracted, [join [dict values $spefs] { and }]"
 } else {
     foreach lef $lefs {
         read_lef $lef
