@@ -67,7 +67,7 @@ name = "clock_pin_delayed"
 build = "openroad -exit -no_init tests/faults/delay_clock_pin.tcl"
 command = "make check-clock"
 says = "FAIL clock clk"
-needs = ["build/sailingship_ce/final/final.odb"]
+needs = ["build/sailingship_ce/final/final.odb", "build/sailingship_ce/views/sailingship_ce_slow.spef", "build/sailingship_ce/views/sailingship_ce_fast.spef"]
 
 # an idle run that plays the full workload must fail the idle power limit
 [[fault]]
@@ -75,7 +75,7 @@ name = "idle_run_loaded"
 build = "bash tests/faults/idle_plays_workload.sh"
 command = "make check-power"
 says = "FAIL power idle standard cells"
-needs = ["build/sailingship_ce/final/final.v", "build/sailingship_ce/final/final.odb"]
+needs = ["build/sailingship_ce/views/sailingship_ce.v", "build/sailingship_ce/final/final.odb", "build/sailingship_ce/views/sailingship_ce_slow.spef", "build/sailingship_ce/final/nominal.spef"]
 
 # htrans[0] tells NONSEQ from SEQ and IDLE from BUSY
 [[allow]]
