@@ -1,6 +1,13 @@
-# Placement picture
+# Layout picture
 
-read_db $::env(BUILD_DIR)/place.odb
+# Take the final database once it exists, else the placed one
+set database $::env(BUILD_DIR)/final/final.odb
+set picture $::env(BUILD_DIR)/reports/final.png
+if {![file exists $database]} {
+    set database $::env(BUILD_DIR)/place.odb
+    set picture $::env(BUILD_DIR)/reports/place.png
+}
+read_db $database
 
 # Drop the grid in this session only, so that the cells show
 foreach net [[ord::get_db_block] getNets] {
@@ -11,5 +18,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 2.5 $::env(BUILD_DIR)/reports/place.png
-puts "image: wrote $::env(BUILD_DIR)/reports/place.png"
+save_image -resolution 2.5 $picture
+puts "image: wrote $picture from $database"
