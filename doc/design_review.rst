@@ -91,14 +91,15 @@ the clean rebuild recorded in ``runs/release_rebuild.rst``.
      - medium
      - hold budget at the RAM pins, tied masks, RAM clocks from the leaves of
        their drivers, room for delay cells
-     - hold slack at both corners in ``signoff``: +0.212 ns slow, +0.049 ns
-       fast in ``func``, with 130 delay cells from the route stage
+     - hold slack at every corner in ``signoff``: +0.210 ns slow, +0.047 ns
+       fast in ``func`` and ``shift``, with delay cells from the route stage
+       and the ECO; each RAM clock is trimmed to its registers' arrival
    * - DR-11
      - two gating levels on the east end exceed the 2.7 ns insertion limit
      - medium
      - one gate on any clock path; trunk stage count derived in the plan
-     - ``make check-clock``: 1.76 ns insertion at slow; skew is still open
-       (``signoff/pending``)
+     - ``make check-clock``: 2.33 ns insertion and 0.554 ns skew at slow,
+       over every register and RAM clock pin, on the release rebuild
    * - DR-12
      - per-satellite coefficients need 288 parameter words against 256
      - medium

@@ -222,6 +222,30 @@ corner must stay within 2.7 ns:
 This leaves about 0.5 ns for wire slew and for the RAM clock branches. A
 second gating level would add about 0.35 ns and is not used.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from ``sg13g2_buf_8`` at the root and ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` below it, without dummy loads, because the part ahead of the
+clock gates toggles in every load, idle included. The six RAM clocks are
+taken off before the tree is built and put back on ungated nets near the
+registers that drive the RAM, since a RAM clock must never be gated.
+
+The builder balances the gated branches against each other only coarsely.
+After it, every net whose sinks arrive more than 0.4 ns before the latest
+sink gets a ``sg13g2_buf_4`` in front of those sinks, in rounds, and each RAM
+gets a buffer of its own beside its clock pins. The window is 0.2 ns
+narrower than the 0.6 ns limit because the tree is measured on placement
+estimates there, with clock wires on Metal4, and the routed tree differs.
+
+In ``shift`` both clock ports take one tester clock, so the paths between
+the domains are timed with the clocks in phase. The ``hclk`` tree serves 104
+flops at the west end and would reach them about 1.2 ns before ``clk``
+reaches its flops. Its root is therefore delayed by delay cells and buffers
+until its mean arrival matches that of ``clk``. In ``func`` this costs
+nothing, because the crossings are bounded without clock latency and the
+port budgets count from the mean arrival.
+
 Floorplan
 ---------
 

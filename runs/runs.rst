@@ -82,3 +82,21 @@ global-route parasitics, as the stage column says.
      - 0
      - 0 (LVS pass)
      - 735,030
+   * - clock balance, ECO round two (``clock_balance.rst``)
+     - 98a8607
+     - final (development build)
+     - +0.188
+     - 0
+     - +0.047 fast (shift met)
+     - 0
+     - not run
+     - 704,218
+   * - release rebuild, ``make signoff`` (``signoff_run.rst``)
+     - 6269e6d
+     - whole sign-off run
+     - +0.188
+     - 0
+     - +0.047 fast (shift met)
+     - 0
+     - 0 (LVS pass)
+     - 704,218
