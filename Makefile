@@ -89,11 +89,14 @@ ifeq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/eco.odb: $(BASE_DIR)/final/final.odb $(BASE_DIR)/views/$(DESIGN)_slow.spef $(ECO_SCRIPTS) $(STAGE_DEPS)
 	$(call timed,metal-eco,flow/metal_eco.sh 2>&1 | tee $(LOGS)/metal_eco.log)
 else
-# ECO on the routed database, after listing the hold misses of scan shift in a session of their own
+# ECO on the routed database, after listing the hold misses of scan shift in a session of their own,
+# and the hold misses left on its routed wires padded in another
 export ECO_SHIFT_LIST = $(BUILD_DIR)/reports/eco_shift_hold.txt
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl $(STAGE_DEPS) $(SHIFT_SDC)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_hold.sh flow/eco_hold.tcl flow/eco_route.py flow/eco_wiring.py \
+		$(STAGE_DEPS) $(SHIFT_SDC)
 	$(call timed,eco-shift,ECO_STEP=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log)
 	$(call timed,eco,ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log)
+	$(call timed,eco-hold,flow/eco_hold.sh 2>&1 | tee $(LOGS)/eco_hold.log)
 endif
 
 .PHONY: metal-eco check-eco-wiring
@@ -155,6 +158,12 @@ views-commit: views
 	@mkdir -p views
 	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
 
+# The base layout's own timing models, which the base's sign-off compares with its rebuild
+.PHONY: views-commit-base
+views-commit-base: views
+	@mkdir -p views/base
+	cp $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/base/
+
 # Pins and straps of the release 1.0 abstract, which check-floorplan holds every built LEF to
 .PHONY: edge-reference
 edge-reference:
@@ -175,8 +184,10 @@ signoff:
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 
-# The release bars apply once nothing is pending
-RELEASE_FLAG = $(if $(strip $(shell cat signoff/pending 2>/dev/null)),,--release)
+# The release bars apply once no sign-off item is pending
+# Rows keyed by a configuration's name hold sign-off items; the other rows are the project's own checks,
+# which the sign-off does not judge, so a miss listed there leaves the release bars on.
+RELEASE_FLAG = $(if $(strip $(shell grep -s '^$(DESIGN)[-:]' signoff/pending)),,--release)
 
 signoff-run:
 	$(call timed,signoff,signoff run $(SIGNOFF_CONFIG) $(RELEASE_FLAG) -j $(NUM_THREADS) > $(LOGS)/signoff.log 2>&1)

@@ -13,7 +13,7 @@ metal-only ECO on it) had a reading before it was taken up, which gave DR-14
 to DR-18, and a fresh reading of the spare plan and the ECO stage, before the
 base was built, gave the R5 cases. The ``running`` bench run written for
 release 1.2 found the case T5-1, and the development builds of release 1.2
-found T5-2 and T5-3.
+found T5-2 to T5-4.
 Each row gives the failing case, its severity,
 the fix now in the specification, and the bench run, timing check or flow run
 that covers it. Bench runs are named by their ``+test`` argument
@@ -202,6 +202,24 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
        the change again with the nearest free spare diode joined to each
        such net beside the named pin, at most three passes
      - the ``antenna`` check of the ECO configuration
+   * - T5-4
+     - on ``build/b4`` fast hold was +0.006 ns at lane 1's RAM
+       ``A_DIN[20]``, under the release's 0.03 ns: the base ECO buffered the
+       long net behind a hold delay cell, its pad step looked hold endpoints
+       up among register pins alone, so no RAM input was ever padded, and the
+       pin read over 0.12 ns on the repair session's parasitics, which had not
+       seen the split net routed again
+     - medium
+     - a last step (``flow/eco_hold.sh``) reads the parasitics extracted
+       from the routed block, gives every pin under 0.045 ns at fast one
+       delay cell, and routes only the changed nets with every other net
+       held and compared, adding a diode where a routed net breaks the
+       antenna rule; a plain incremental route there moved the clock trunks
+       and took skew from 0.400 to 0.641 ns. The first pad step still finds
+       no RAM input, and is left so: a trial that let it find them, with
+       0.12 ns of margin, missed this pin, whose estimate was over 0.12 ns
+     - the sign-off ``slack`` check and the hold goals of both
+       configurations in the release run
    * - R5-1
      - the place stage tied only pins of use SIGNAL, and the clock pins of the
        spare flops and clock gates are of use CLOCK, so 122 clock pins were on

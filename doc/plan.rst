@@ -582,6 +582,21 @@ Budgets
 Port delays count from the mean clock arrival at the registers. Hold uses
 50 ps of uncertainty and is met at both corners.
 
+The release targets hold at 0.03 ns at the fast corner. The flow's ECO
+stage pads hold endpoints with delay cells in three places: on the routed
+block of the route stage, with 0.05 ns of margin, at register inputs only
+(the pad step looks its endpoints up among the registers' pins, which leave
+out the RAM macros, so it pads no RAM input); from a list of the scan shift
+misses; and, after the block is routed again, on the parasitics extracted
+from it (``flow/eco_hold.sh``), where every pin under 0.045 ns at the fast
+corner, RAM inputs included, gets one delay cell and only its nets are
+routed, with every other net held. The last step came from lane 1's RAM
+``A_DIN[20]``, which was at +0.006 ns on the routed block of a development
+build, behind a buffer that the ECO had put after a hold delay cell. A trial
+that let the first pad step find RAM inputs, with 0.12 ns of margin there,
+put 18 more delay cells on RAM inputs but not on that pin, whose estimate
+there was over 0.12 ns, so it was not kept.
+
 RTL freeze
 ----------
 

@@ -709,8 +709,13 @@ nets.
 final database and the base's, and fails when a net that is not in
 ``rerouted_nets.txt`` (the touched nets and the held nets that the route step
 freed) has other pins or other wiring than in the base, compared word by word
-in the encoded wire, or when a net is new or gone. The ECO stage runs the
-same comparison when it splices the new wiring in. ``make signoff`` runs
+in the encoded wire, or when a net is new or gone. A supply net is compared
+by its special wiring alone, since its pins follow the cells, which the
+sign-off's ``frozen`` check holds in the ECO. The ECO stage runs the
+same comparison when it splices the new wiring in. The base flow's last hold
+step (``flow/eco_hold.sh``) uses the same route and splice scripts, with the
+routed database before its delay cells as the reference, so it fails in the
+same way if a net that it did not change is wired differently. ``make signoff`` runs
 ``check-floorplan`` (on the base's placed stages and the ECO's abstract),
 ``check-clock``, ``check-scan`` (through the ECO's final netlist against the
 base's chain report), ``check-gating`` (on the ECO's final netlist),

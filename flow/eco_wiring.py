@@ -59,7 +59,10 @@ def compare(block, base_block, touched):
         if name in touched or name not in base_names:
             continue
         base_net = base_block.findNet(name)
-        if pins(net) != pins(base_net):
+        # A supply net's pins follow the cells, which the frozen check and check-spares judge, and the
+        # base flow's hold pad step adds delay and fill cells; its wiring is the special shapes.
+        supply = net.getSigType() in ("POWER", "GROUND")
+        if not supply and pins(net) != pins(base_net):
             differences.append(f"{name} has other pins than in the base, but was not rerouted")
         elif raw(net) != raw(base_net):
             differences.append(f"{name} wiring differs")

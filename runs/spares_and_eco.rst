@@ -328,9 +328,16 @@ buffer on every long net behind a hold delay cell (51 long nets buffered).
    * - spares (``check-spares``)
      - 1.91%, worst 144.00 um
      - 
-   * - power
-     - not measured (the power check had not finished)
+   * - power (``check-power``, final netlist at slow)
+     - full load 22.787 mW, idle 7.52%, partial 29.96%: passes
      - not run
+
+``make check-power`` on ``build/b4`` passed every power target of the
+release: full load 22.787 mW of standard cells at slow (target 23.23 mW),
+idle 7.52% and partial load 29.96% of full load (targets 10% and 31%), and
+partial load 17.20% with the SRAMs. So the third attempt at the power
+targets, ``sg13g2_buf_4`` links in the delay chains, met them with setup and
+skew kept.
 
 ``signoff run --only antenna,electrical,slack,clocks`` on ``build/b4``
 passed all four (1, 19, 42 and 16 items), so the base ECO's new steps cleared

@@ -9,17 +9,20 @@ synth = "$build/synth/synth.v"
 odb = "$build/final/final.odb"
 gds = "$build/final/final.gds"
 
-# committed abstract and timing models, refreshed by make views-commit
+# committed abstract and timing models
+# The hand-off models in views/ come from the ECO layout, whose rerouted nets move one input's setup
+# arc by about 1%, so the base's own models are kept in views/base/ (make views-commit-base). The
+# metal-only ECO leaves the abstract as it is, so both layouts are held to the one in views/.
 [[rebuilt]]
 committed = "views/sailingship_ce.lef"
 built = "$build/views/sailingship_ce.lef"
 
 [[rebuilt]]
-committed = "views/sailingship_ce_slow.lib"
+committed = "views/base/sailingship_ce_slow.lib"
 built = "$build/views/sailingship_ce_slow.lib"
 
 [[rebuilt]]
-committed = "views/sailingship_ce_fast.lib"
+committed = "views/base/sailingship_ce_fast.lib"
 built = "$build/views/sailingship_ce_fast.lib"
 
 # a south lane RAM left at R0 must fail the floorplan check
