@@ -19,12 +19,15 @@ names that run.
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is in development and not signed off, so take the release 1.1
-views until its release run is recorded. For the chip nothing moves: the
-outline, the pins, the supply straps and the obstructions stay as in release
-1.0, and ``make check-floorplan`` holds every built abstract to them. The
-timing models will change, because the base is placed and routed again
-around the spare cells.
+The views of release 1.2 in ``views/`` come from its ECO layout, which is
+the block to place. For the chip nothing moves: the outline, the pins, the
+supply straps and the obstructions stay as in release 1.0, the LEF abstract
+equals that of release 1.1 byte for byte, and ``make check-floorplan`` holds
+every built abstract to release 1.0. The timing models are new, because the
+base is placed and routed again around the spare cells, so take the new
+``sailingship_ce_slow.lib`` and ``sailingship_ce_fast.lib``. Their arcs
+moved by up to about 1% against those of the base layout, which
+``views/base/`` keeps for the sign-off of the base alone.
 
 The base layout carries 61 clusters of spare cells, one of each of these
 kinds in every cluster: inverter, ``sg13g2_buf_8``, NAND2, NOR2, and-or and
@@ -33,9 +36,12 @@ antenna diodes, with their inputs tied low. Every standard cell lies within
 150 um of a cluster, so a late fix can be made in metal alone. Such a fix is
 built by the project as a metal-only ECO on the released base (see
 *Sailingship-CE implementation plan*, Late changes) and signed off with the
-base's cells, fill, pins and outline held frozen. For you it means new views
-with the same abstract, and a GDS in which only metal and vias differ from
-the base.
+base's cells, fill, pins and outline held frozen. Release 1.2 is itself
+delivered as such an ECO: three spare ``sg13g2_buf_8`` take the fanout of the
+base's worst setup path, so the GDS of the ECO layout differs from the base
+in metal and vias alone. A later change follows the same procedure and gives
+you new views with the same abstract and a GDS whose base layers are those of
+release 1.2.
 
 Changes in release 1.1
 ----------------------

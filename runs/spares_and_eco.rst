@@ -368,8 +368,62 @@ path came out at +0.001 ns, so the change was not kept. Its log shows why: ``33 
 inputs``. The pad step looks its endpoints up among the registers' data
 pins, which leave out the RAM inputs, so a RAM pin is never padded there.
 The next attempt must look the RAM input pins up too, or keep the buffer off
-nets whose delay cell serves hold. That, a new base build, the recorded views and base
-list, and the release run are the next work.
+nets whose delay cell serves hold.
+
+A second trial, ``build/b6``, let the pad step find RAM inputs, with 0.12 ns
+of margin there. Its repair session then padded 25 RAM inputs (49 delay
+cells against 31), with estimated hold from 0.006 ns at the parameter RAM's
+``A_DIN[31]`` to 0.118 ns, but not lane 1's ``A_DIN[20]``, whose estimate
+there was over 0.12 ns: the repair session times a net that it has just
+split on the route stage's extracted wires, and only the routed block shows
+the miss. The trial was stopped and not kept.
+
+The cure is a last step on the routed block, ``flow/eco_hold.sh``. It reads
+the parasitics extracted after the reroute (``eco_after_*.spef``), gives each
+pin under 0.045 ns at the fast corner one ``sg13g2_dlygate4sd3_1`` where the
+pin has 1 ns of setup to spare, and routes the changed nets in a scratch
+session with every other net held, through the metal ECO's route and splice
+scripts, with the routed database before the pads as the reference. A first
+version that ran ``global_route -start_incremental`` and ``detailed_route``
+on the loaded block (``build/b4h``, on ``build/b4``'s ECO database) padded
+the right pins but moved the clock trunks: setup fell to +0.108 ns, fast hold
+to +0.004 ns, and ``clk`` skew rose from 0.400 to 0.641 ns. With the held
+route, the step's first pass found one antenna violation on the net into a
+new delay cell, and its second pass put a new diode beside that pin and
+routed clean.
+
+``build/b7`` is ``build/b4`` to its ECO database, then the new step at eight
+threads, then the final, GDS and view steps: the flow of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure (``final`` report)
+     - build/b4
+     - build/b7
+   * - setup, worst, slow
+     - +0.195 ns
+     - +0.196 ns
+   * - hold, worst, fast
+     - +0.006 ns
+     - +0.046 ns
+   * - hold, worst, slow
+     - +0.049 ns
+     - +0.080 ns
+   * - ``clk`` insertion and skew, slow
+     - 2.250 ns, 0.400 ns
+     - 2.250 ns, 0.400 ns
+   * - pins padded by the last step
+     - 
+     - 2 (lane 1 and lane 0 ``A_DIN[20]``, at +0.006 and +0.037 ns), one
+       diode
+   * - untouched nets compared with the reference
+     - 
+     - 45,625, none differing
+
+``make check-base`` and ``make check-spares`` pass on ``build/b7`` (140,889
+instances, 1.909% of spares, worst distance 144.00 um).
 
 Where the lane cells of release 1.1 went
 ----------------------------------------

@@ -20,36 +20,34 @@ SIGNOFF PASS, with 32 checks passed and `frozen` and `levels` not
 applicable, and every own check passed. `runs/release_1_1.rst` records the
 run. Release 1.0 stays buildable from its commit.
 
-**Release 1.2, status: in development, not signed off.** It adds spare cells
-to the base layout, a metal-only ECO stage that uses them with its own
-sign-off configuration (`signoff/sailingship_ce-eco.toml`), a bench run in
-which lanes stop and start under a running stream, and a fix that the run
-called for (each gain-file read port holds its value across a gain swap). No
-release run of 1.2 has been made. The figures below in this paragraph come
-from development builds of commit `fc63ddd`'s flow, recorded in
-`runs/spares_and_eco.rst`.
+**Release 1.2, status: release candidate, release run not yet recorded.**
+It adds spare cells to the base layout, a metal-only ECO stage that uses
+them with its own sign-off configuration (`signoff/sailingship_ce-eco.toml`),
+a bench run in which lanes stop and start under a running stream, a fix
+that the run called for (each gain-file read port holds its value across a
+gain swap), and a last hold step on the routed block. The figures in this
+paragraph come from the development builds `build/b7` (base) and
+`build/b7-eco` (ECO) of this commit's flow, recorded in
+`runs/spares_and_eco.rst`; the sign-off record in `runs/signoff.csv` and the
+models in `views/` come from them too.
 
 Closed on the development builds:
 - the `running` run passes on the RTL, and `check-region-gates` counts 2
   tap-only and 12 pipeline-only cycles; two planted faults drop each term;
 - 61 spare clusters of 1,037 cells, 1.91% of the standard-cell area, every
-  cell within 144.00 um of one (`make check-spares`);
-- the ECO stage replaced the worst path's three `sg13g2_buf_1` by spare
-  buffers, setup +0.195 to +0.309 ns, with every other net's wiring equal to
-  the base's and the clock tree unchanged (2.250 ns, 0.400 ns of skew);
-- the sign-off's `frozen`, `structure`, `equiv` and `lvs` passed on the ECO
-  layout of `build/b2`, and `routing` once the held nets kept their patches;
-  `antenna`, `electrical`, `slack` and `clocks` passed on the latest base.
+  cell within 144.00 um of one (`make check-spares`); the base instance list
+  is recorded in `views/` and `make check-base` compares a rebuild with it;
+- the ECO stage gives the worst path's fanout to three spare `sg13g2_buf_8`,
+  setup +0.196 to +0.309 ns, 0 cells added, moved or removed, 11 nets
+  rerouted, every other net's wiring equal to the base's and the clock tree
+  unchanged (2.250 ns, 0.400 ns of skew);
+- fast hold +0.046 ns on the base and +0.047 ns on the ECO layout, after the
+  last hold step padded lane 1's RAM `A_DIN[20]` (+0.006 ns before);
+- power on `build/b4`, whose base differs from `build/b7` by two delay cells
+  and a diode: 22.787 mW at full load, idle 7.52% and partial 29.96%.
 
-Open, each in `signoff/pending`:
-- hold at the fast corner is +0.006 ns on the latest base against the
-  release's 0.03 ns, behind a buffer that the base ECO added after a hold
-  delay cell;
-- the power targets: the build without the delay-chain change missed full
-  load (23.28 mW against 23.23 mW) and partial load (31.23% against 31%);
-- `views/`, the base instance record and `runs/signoff.csv` still hold
-  release 1.1, so `rebuilt`, `record`, `check-base` and one planted fault
-  fail until a release build is recorded.
+Open: the release run (`make signoff` on a clean clone of this commit) has
+not been recorded. `signoff/pending` is empty.
 
 ## Releases
 
@@ -57,15 +55,17 @@ Open, each in `signoff/pending`:
 |---|---|---|---|
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
-| 1.2 | not released | in development, not signed off | see the status above and `runs/spares_and_eco.rst` |
+| 1.2 | not released | release candidate, release run not yet recorded | see the status above and `runs/spares_and_eco.rst` |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
 region clock gates that stop the tree below them while the lanes, the gain
 rows, the fading update or the settings writes are idle
-(`runs/power_recovery.rst`). To rebuild release 1.0, check out its commit and
-run `make signoff` there (`git checkout 1490558 && make signoff`); the
-build folder is `build/sailingship_ce` in both releases.
+(`runs/power_recovery.rst`). To rebuild an earlier release, check out its commit
+in a clean clone and run `make signoff` there: `git checkout 1490558 && make
+signoff` for release 1.0 and `git checkout 78c2c9a && make signoff` for
+release 1.1. Both build into `build/sailingship_ce`; release 1.2 adds the ECO
+layout in `build/sailingship_ce-eco`.
 
 ## Targets and results
 
@@ -105,9 +105,10 @@ now 58% of idle power, against 2.15 mW in release 1.0 (`runs/power_recovery.rst`
 
 `make views` writes the GDS, the LEF abstract, the final netlist, SPEF at the
 slow, typical and fast corners, Liberty timing models at the slow and fast
-corners, and the SDC of both modes. The abstract and the two models are
-committed in `views/`, and the sign-off proves them equal to the rebuilt
-ones. `doc/integration.rst` is the guide for chip integration.
+corners, and the SDC of both modes. The abstract and the two models of the
+ECO layout, which is the hand-off of release 1.2, are committed in `views/`,
+the base layout's own models in `views/base/`, and each sign-off
+configuration proves its layout's views equal to the committed ones. `doc/integration.rst` is the guide for chip integration.
 
 ## Building
 
@@ -122,12 +123,14 @@ simulation, the operand hold check (disabled satellites and paths hold
 their multiplier operands and gain-file reads in the idle and partial runs)
 and the region gate check (no region clock gate shuts while a gate, RAM
 enable or pipeline flag behind it is active).
-`make signoff` rebuilds every stage from a clean build folder to
-GDS and the hand-off views (about 45 minutes at eight threads), then runs the
-full sign-off and, beside it on six threads, the project's own checks. The
-sign-off's DRC takes about 30 minutes, and the power check's gate-level
-bench 35 to 50 minutes to build, and the planted faults rebuild it, so the
-target takes about two and a half hours (2 hours 37 minutes for release 1.1).
+`make signoff` rebuilds every stage of the base from a clean build folder to
+GDS and the hand-off views (about 80 minutes at eight threads), builds the
+metal-only ECO from it (a few minutes), and then runs both sign-off
+configurations whole and the project's own checks on both layouts, four
+jobs side by side on four threads each. The planted faults and the power
+check's gate-level bench take most of that part, so the target takes about
+four hours. `--release` is given unless `signoff/pending` holds a row of a
+sign-off configuration.
 `make power-breakdown` splits the power check's runs by unit and class, and
 gives each SRAM's power and accesses.
 `make image` draws the layout, `make spare-image` the spare clusters, and
