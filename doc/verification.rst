@@ -596,8 +596,8 @@ Note that the check finds spares by name alone and tells flops by their
 tie net, such as those of a cell that an ECO retired, are counted and not
 failed.
 
-On the development placement ``build/s1/place.odb``, copied into
-``build/spares``, the check gave these results.
+On the final database of the development build ``build/b7`` and on its ECO
+layout ``build/b7-eco``, the check passed every item.
 
 .. list-table::
    :header-rows: 1
@@ -605,33 +605,33 @@ On the development placement ``build/s1/place.odb``, copied into
 
    * - item
      - result
-     - figures
+     - figures (``build/b7-eco``)
    * - clusters
      - pass
      - 61 clusters, each with 13 cells and 4 ties
    * - ties
      - pass
-     - 244 tie nets
+     - 244 tie nets, each with at most 8 spare pins
    * - state
-     - fail
-     - the ``CLK`` pins of all 61 spare flops and 61 spare clock gates are
-       unconnected
+     - pass
+     - every spare free or used; the ECO uses three ``sg13g2_buf_8``
    * - area
-     - fail
-     - 13,945 of 677,366 um2, 2.06%
+     - pass
+     - 13,945 of 730,565 um2 of standard cells without fill, 1.91%
    * - distance
      - pass
-     - worst 141.75 um, from ``_50648_``
+     - worst 144.00 um, from ``FILLER_123_5167``
    * - scan
-     - fail
-     - the 61 spare flops are not clocked from a spare tie net
+     - pass
+     - 61 free spare flops clocked from a spare tie, none on a scan net
 
-The place stage ties only the pins whose use is ``SIGNAL``, and OpenROAD
-gives the clock pins of ``sg13g2_dfrbpq_1`` and ``sg13g2_slgcp_1`` the use
-``CLOCK``, so those pins are left open. The placed database lacks the tree
-and hold buffers of the final layout, which add to the cell area. The final
-database of the development build ``build/e3`` has 708,259 um2 of standard
-cells without fill, and with the same spares added they would take 1.93%.
+The first run of the check, on the placed database ``build/s1/place.odb``,
+failed ``state`` and ``scan`` (the place stage tied only pins of use
+``SIGNAL``, and OpenROAD gives the clock pins of ``sg13g2_dfrbpq_1`` and
+``sg13g2_slgcp_1`` the use ``CLOCK``, so 122 clock pins were open) and
+``area`` (2.06% of the placed cells, which lack the tree and hold buffers of
+the final layout). The place stage now ties both uses (R5-1), and the share
+is counted on the final database.
 
 The planted fault ``spare_region_removed``
 (``tests/faults/remove_spare_region.tcl``) removes every cluster whose middle

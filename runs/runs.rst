@@ -220,3 +220,45 @@ global-route parasitics, as the stage column says.
      - 0
      - not run
      - 729,861
+   * - ``sg13g2_buf_4`` delay-chain links, ``build/b4``
+     - fc63ddd
+     - final; sign-off reading of ``antenna``, ``electrical``, ``slack``
+       and ``clocks`` passed; power targets met (22.787 mW)
+     - +0.195
+     - 0
+     - +0.006 fast
+     - 0
+     - not run
+     - 730,526
+   * - metal-only ECO on ``build/b4``
+     - fc63ddd
+     - final of the ECO; ``routing``, ``antenna``, ``frozen``,
+       ``electrical`` and ``slack`` passed
+     - +0.309
+     - 0
+     - +0.006 fast
+     - 0
+     - 0
+     - 730,526
+   * - last hold step on the routed block, ``build/b7``
+     - 7fa6654
+     - final; sign-off without faults, coverage and mutants: 26 checks
+       passed, DRC and LVS included; ``goals`` and ``record`` failed only
+       on pending rows under which nothing failed any more
+     - +0.196
+     - 0
+     - +0.046 fast
+     - 0
+     - 0 (LVS pass)
+     - 730,565
+   * - metal-only ECO on ``build/b7``
+     - 7fa6654
+     - final of the ECO; ``bench``, ``size``, ``frozen``, ``placement``,
+       ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``,
+       ``rebuilt`` and ``goals`` passed
+     - +0.309
+     - 0
+     - +0.047 fast
+     - 0
+     - not run
+     - 730,565
