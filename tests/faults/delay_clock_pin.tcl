@@ -16,10 +16,13 @@ read_db $database
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Take the first flop of the block
+# Take the first flop of the block on the clock tree
+# Spare flops are clocked from a spare tie net, and delaying such a pin plants nothing: the first flop in
+# the databases of release 1.2 is spare_60_flop, and the fault then passed the clock check.
 set flop ""
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst findITerm CLK] ne "NULL"} {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst findITerm CLK] ne "NULL"
+        && ![string match spare_* [$inst getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
         set flop $inst
         break
     }
