@@ -43,6 +43,35 @@ in metal and vias alone. A later change follows the same procedure and gives
 you new views with the same abstract and a GDS whose base layers are those of
 release 1.2.
 
+The figures that move, from the release runs (for release 1.2, the ECO
+layout, which is the one handed off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup slack, worst (``func``, slow)
+     - +0.154 ns
+     - +0.309 ns
+   * - hold slack, worst (fast)
+     - +0.046 ns
+     - +0.047 ns
+   * - ``clk`` insertion delay and spread, slow
+     - 2.485 ns, 0.448 ns
+     - 2.250 ns, 0.400 ns
+   * - ``clk`` pin capacitance, slow model
+     - 0.1428 pF
+     - 0.1312 pF
+   * - workload power at typical (sign-off)
+     - 25.8 mW
+     - 25.7 mW
+   * - static IR drop
+     - 0.072% (0.87 mV)
+     - 0.061% (0.73 mV)
+
 Changes in release 1.1
 ----------------------
 
@@ -94,7 +123,9 @@ Hand-off views
 timing models are also committed in ``views/``. The sign-off's ``rebuilt``
 check proves that the committed copies equal the ones just built, and
 ``make views-commit`` copies the built ones into ``views/`` after a release
-build.
+build. From release 1.2 the views come from the ECO layout
+(``build/sailingship_ce-eco``), and ``make views-commit-base`` keeps the
+base layout's own timing models in ``views/base/`` for the base's sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -20,34 +20,40 @@ SIGNOFF PASS, with 32 checks passed and `frozen` and `levels` not
 applicable, and every own check passed. `runs/release_1_1.rst` records the
 run. Release 1.0 stays buildable from its commit.
 
-**Release 1.2, status: release candidate, release run not yet recorded.**
-It adds spare cells to the base layout, a metal-only ECO stage that uses
-them with its own sign-off configuration (`signoff/sailingship_ce-eco.toml`),
-a bench run in which lanes stop and start under a running stream, a fix
-that the run called for (each gain-file read port holds its value across a
-gain swap), and a last hold step on the routed block. The figures in this
-paragraph come from the development builds `build/b7` (base) and
-`build/b7-eco` (ECO) of this commit's flow, recorded in
-`runs/spares_and_eco.rst`; the sign-off record in `runs/signoff.csv` and the
-models in `views/` come from them too.
+**Release 1.2, status: not signed off. The ECO configuration passed with
+`--release` on commit `130d1ed`, from a build that `make signoff` made on
+`96697a9`; the base configuration's run had not ended when this was
+written, and a clean `make signoff` on one commit has not passed.**
+`make signoff` ran on `96697a9` in a fresh clone: it rebuilt the base from
+the RTL to the GDS and views, built the metal-only ECO from it, and ran both
+sign-off configurations and the own checks of both layouts. The ECO
+configuration failed one planted fault, `eco_clock_pin_delayed`, whose
+script took the first flop of the database, a spare flop with its clock on
+a tie, and so planted nothing; the base's `clock_pin_delayed` uses the same
+script, and its run was stopped. `130d1ed` fixes the script alone (no build
+input changes), and both configurations were then run again whole with
+`--release` on the same build in the same clone: SIGNOFF PASS for
+`sailingship_ce-eco` (33 checks); the run of `sailingship_ce` had passed every
+check but `faults` and `record` and was in its planted faults.
+Every own check passed on both layouts. `runs/release_1_2.rst` records the run.
 
-Closed on the development builds:
-- the `running` run passes on the RTL, and `check-region-gates` counts 2
-  tap-only and 12 pipeline-only cycles; two planted faults drop each term;
-- 61 spare clusters of 1,037 cells, 1.91% of the standard-cell area, every
-  cell within 144.00 um of one (`make check-spares`); the base instance list
-  is recorded in `views/` and `make check-base` compares a rebuild with it;
-- the ECO stage gives the worst path's fanout to three spare `sg13g2_buf_8`,
-  setup +0.196 to +0.309 ns, 0 cells added, moved or removed, 11 nets
-  rerouted, every other net's wiring equal to the base's and the clock tree
-  unchanged (2.250 ns, 0.400 ns of skew);
-- fast hold +0.046 ns on the base and +0.047 ns on the ECO layout, after the
-  last hold step padded lane 1's RAM `A_DIN[20]` (+0.006 ns before);
-- power on `build/b4`, whose base differs from `build/b7` by two delay cells
-  and a diode: 22.787 mW at full load, idle 7.52% and partial 29.96%.
+Release 1.2 adds to release 1.1, with the same function, outline, pins and
+supply straps:
+- 61 spare clusters of 1,037 cells in the base (1.91% of the standard-cell
+  area, every cell within 144.00 um of one), recorded instance by instance in
+  `views/` and compared with every rebuild (`make check-base`);
+- a metal-only ECO stage (`make metal-eco`, change in `eco/`) with its own
+  sign-off configuration: three spare `sg13g2_buf_8` take the fanout of the
+  base's worst setup path, setup +0.196 to +0.309 ns, 0 cells added, moved or
+  removed, 11 nets rerouted, every other net's wiring equal to the base's;
+- the `running` bench run, in which lanes stop and start under a running
+  stream, and the gain-file read-port hold that it called for;
+- a last hold step on the routed block, which took fast hold from +0.006 to
+  +0.046 ns without moving the clock tree.
 
-Open: the release run (`make signoff` on a clean clone of this commit) has
-not been recorded. `signoff/pending` is empty.
+Open: the base configuration's verdict at `130d1ed`, and a clean `make
+signoff` on one commit with SIGNOFF PASS for both configurations.
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -55,7 +61,7 @@ not been recorded. `signoff/pending` is empty.
 |---|---|---|---|
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
-| 1.2 | not released | release candidate, release run not yet recorded | see the status above and `runs/spares_and_eco.rst` |
+| 1.2 | `130d1ed` (build of `96697a9`) | ECO configuration SIGNOFF PASS, 33 checks; base configuration not ended; every own check passing | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
@@ -69,27 +75,29 @@ layout in `build/sailingship_ce-eco`.
 
 ## Targets and results
 
-The figures below come from the release 1.1 run unless the row says
-otherwise.
+The figures below come from the release 1.2 run on commit `96697a9`: the
+base layout, and the ECO layout where the row names it. `runs/release_1_2.rst`
+records the run, and `runs/release_1_1.rst` the figures of release 1.1.
 
-| target | specification (release 1.1 target) | measured | source |
+| target | specification (release target) | measured | source |
 |---|---|---|---|
-| setup, `func` and `shift`, slow corner with OCV | 115 MHz (8.695 ns) and 50 MHz; 25 MHz in `shift` | +0.154 ns worst slack (`func`, slow) | sign-off slack |
-| hold, `func` and `shift`, every corner | no negative slack | +0.046 ns (`func` and `shift`, fast) | sign-off slack |
+| setup, `func` and `shift`, slow corner with OCV | 115 MHz (8.695 ns) and 50 MHz; 25 MHz in `shift` (+0.10 ns) | +0.196 ns on the base, +0.309 ns on the ECO layout (`func`, slow) | sign-off slack |
+| hold, `func` and `shift`, every corner | no negative slack (+0.03 ns at fast) | +0.046 ns on the base, +0.047 ns on the ECO layout (fast) | sign-off slack |
 | composite rate | 9.58 Msps | 9.584 Msps | bench `workload` |
 | latency, slot 11 to composite | at most 9 cycles | 8 cycles | bench, every run |
 | fading update | within 768 cycles (planned 90%, 691) | 607 cycles | bench `workload` |
-| size | about 31,000 cells (ceiling 62,000) | 33,312 cells without buffers and ties (34,990 with them) | sign-off size |
-| flops behind clock gates | at least 85% | 98.4% (5,137 of 5,222), behind 163 gates in two levels | `make check-gating` |
-| insertion delay, `clk`, slow | at most 2.7 ns | 2.485 ns latest arrival | `make check-clock` |
-| skew, `clk`, slow | at most 0.6 ns | 0.448 ns over every register and SRAM clock pin | `make check-clock` |
-| idle standard-cell power | at most 15% of full load (10%) | 8.00% | `make check-power`, final netlist |
-| partial-load power | at most 40% of full load (31%) | 30.43% standard cells, 17.42% total | `make check-power`, final netlist |
-| full-load standard-cell power, slow | (at most 23.23 mW) | 22.82 mW | `make check-power`, final netlist |
-| workload power, typical | (at most 31.5 mW) | 25.8 mW | sign-off power |
-| static IR drop | within 3% per rail | 0.072% (0.87 mV) | sign-off ir |
-| outline, utilization | 53% at start, 3:1; die at most 2,676,000 um2 | 2,831.52 x 945.00 um (2,675,786 um2), 53.1% at the floorplan, 56.1% routed | sign-off placement and goals, `make check-floorplan` |
-| full scan | eight balanced chains | 652 to 653 flops, shift simulated through all | `make check-scan` |
+| size | about 31,000 cells (ceiling 62,000) | 33,745 cells without buffers and ties (35,450 with them) | sign-off size |
+| flops behind clock gates | at least 85% (98%) | 98.40% (5,241 of 5,326), the 61 spare flops left out | `make check-gating` |
+| insertion delay, `clk`, slow | at most 2.7 ns | 2.250 ns latest arrival, both layouts | `make check-clock` |
+| skew, `clk`, slow | at most 0.6 ns | 0.400 ns over every register and SRAM clock pin | `make check-clock` |
+| idle standard-cell power | at most 15% of full load (10%) | 7.52% | `make check-power`, final netlist |
+| partial-load power | at most 40% of full load (31%) | 29.96% standard cells, 17.20% total | `make check-power`, final netlist |
+| full-load standard-cell power, slow | (at most 23.23 mW) | 22.79 mW | `make check-power`, final netlist |
+| workload power, typical | (at most 31.5 mW) | 25.7 mW | sign-off power |
+| static IR drop | within 3% per rail | 0.061% (0.73 mV) | sign-off ir |
+| outline, utilization | 53% at start, 3:1; die at most 2,676,000 um2 | 2,831.52 x 945.00 um (2,675,786 um2), 53.5% at the floorplan, 57.0% routed | sign-off placement and goals, `make check-floorplan` |
+| spare cells | 1% to 2% of the standard-cell area, every cell within 150 um of a cluster | 61 clusters, 1.91%, worst 144.00 um | `make check-spares` |
+| full scan | eight balanced chains | 665 to 666 flops, shift simulated through all | `make check-scan` |
 | pins | samples north, composite south, the rest west | 170 pins on their edges, and pins and straps as in release 1.0 | `make check-floorplan` |
 | DRC, LVS | clean | both pass (density and the kit's extra rules not checked, SRAMs as black boxes) | sign-off drc, lvs |
 | antenna, electrical | clean | both pass | sign-off antenna, electrical |
@@ -97,9 +105,8 @@ otherwise.
 The design is flat, so flat timing across a hierarchy does not apply. The
 power ratios come from the testbench's workload, idle and partial runs on the
 final netlist, with the routed parasitics, at the slow corner. The whole
-engine, with its six SRAMs, draws 2.19 mW when idle and 10.57 mW at partial
-load at the typical corner. The clock tree ahead of the first gates, 1.07 mW, is
-now 58% of idle power, against 2.15 mW in release 1.0 (`runs/power_recovery.rst`).
+engine, with its six SRAMs, draws 2.04 mW when idle and 10.41 mW at partial
+load at the typical corner.
 
 ## Hand-off
 
@@ -159,6 +166,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `flow/` | the Tcl flow by stage, and the block's settings |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `views/` | the committed LEF abstract and timing models of the release |
+| `views/` | the committed LEF abstract and timing models of the release (ECO layout), the base's models in `base/`, and the base instance record |
+| `eco/` | the change of the release's metal-only ECO |
 | `doc/` | specification, interface, integration guide, verification and design review |
 | `runs/` | run table and run records |
