@@ -62,7 +62,7 @@ The stages took:
      - 1,032 s
      - none
    * - sign-off at ``130d1ed``, base configuration
-     - not ended when this was written
+     - 8,006 s (faults 6,971 s)
      - 6,707 s
 
 The base equals the development build ``build/b7`` of the same flow: every
@@ -89,14 +89,25 @@ slack, corners, frozen, clocks, constrained, exceptions, sdc, macros,
 routing, lvs, power, gatesim, ir, drc, rtl, mutants, goals, faults and
 record. ``levels`` does not apply to a flat block.
 
-The base configuration at ``130d1ed`` had passed rebuilt, lock, design,
-size, structure, equiv, antenna, crossings, grid, placement, bench,
-coverage, macros, parasitics, electrical, slack, corners, lvs, power,
-routing, ir, drc, constrained, clocks, exceptions, sdc, gatesim, rtl,
-mutants and goals when this was written, and the command logs of 13 of its
-14 planted faults showed a failing check; the last fault,
-``idle_run_loaded``, builds the power check's gate-level bench twice, once
-without the fault and once with it.
+The base configuration at ``130d1ed``::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR faults       13 of 14 items passed, 6971 s
+            error idle_run_loaded: bash had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL sailingship_ce (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+All of these passed: rebuilt, lock, design, size, structure, equiv,
+antenna, crossings, grid, placement, bench, coverage, macros, parasitics,
+electrical, slack, corners, lvs, power, routing, ir, drc, constrained,
+clocks, exceptions, sdc, gatesim, rtl, mutants, goals and record. The planted
+fault ``idle_run_loaded`` runs ``make check-power`` in a copy of the project,
+once without the fault and once with it, and each run builds the gate-level
+bench under Verilator. Beside the other runs, the first took 54 minutes and
+the second passed the 60-minute time-out, so the check could not decide. In
+release 1.1 the whole faults check took 6,250 s, with the base run alone. The
+base configuration now sets ``patience = 3``, which the tool's message names.
+It has not been run with that setting.
 
 Own checks
 ----------

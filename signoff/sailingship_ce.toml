@@ -1,5 +1,8 @@
 include = ["signoff/sailingship_ce.limits.toml", "signoff/sailingship_ce.design.toml"]
 design = "design.json"
+# The planted idle_run_loaded fault builds the power check's gate-level bench twice, and under a release
+# run's load its second build passed the 60-minute time-out; three times every time-out leaves room
+patience = 3
 
 [vars]
 build = "build/sailingship_ce"
