@@ -44,7 +44,8 @@ you new views with the same abstract and a GDS whose base layers are those of
 release 1.2.
 
 The figures that move, from the release runs (for release 1.2, the ECO
-layout, which is the one handed off):
+layout, which is the one handed off, in the release build of commit
+``ca260a3``, ``make signoff``, build folder ``build/sailingship_ce-eco``):
 
 .. list-table::
    :header-rows: 1

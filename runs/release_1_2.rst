@@ -1,120 +1,162 @@
 Release 1.2 run
 ===============
 
-``make signoff`` ran on commit ``96697a9`` at eight threads, in a fresh clone
-of the repository, with ``signoff/pending`` empty. It emptied both build
-folders, rebuilt the base from the RTL to the GDS and the hand-off views in
-``build/sailingship_ce``, built the metal-only ECO from the base's final
-database in ``build/sailingship_ce-eco``, and then started
-``signoff run signoff/sailingship_ce.toml --release``,
+Release 1.2 is signed off on commit ``ca260a3``. ``make signoff`` ran there at
+eight threads, in a fresh clone of the repository, with ``signoff/pending``
+empty. It emptied both build folders, rebuilt the base from the RTL to the
+GDS and the hand-off views in ``build/sailingship_ce``, built the metal-only
+ECO from the base's final database in ``build/sailingship_ce-eco``, and then
+started ``signoff run signoff/sailingship_ce.toml --release``,
 ``signoff run signoff/sailingship_ce-eco.toml --release`` and the project's
 own checks of both layouts side by side, four jobs on four threads each.
-
-The ECO configuration failed one planted fault, ``eco_clock_pin_delayed``
-(``the command exited with 0 and did not print 'FAIL clock clk'``): the
-fault script ``tests/faults/delay_clock_pin.tcl`` took the first flop of the
-database, which is now the spare flop ``spare_60_flop``, whose clock pin is
-on a spare tie, so the six delay cells went on no clock and the clock check
-passed. Every other check of that run passed. The base configuration's
-``clock_pin_delayed`` uses the same script, so its run was stopped in the
-faults check, after 30 of its other checks had passed (``record`` runs last). Commit ``130d1ed`` makes
-the script skip spare flops and changes nothing else that a build reads; on
-a copy of the ECO layout the fault now delays
-``u_accumulator.accumulator_i[0]`` and ``check-clock`` fails. Both
-configurations were then run again whole with ``--release``, at ``130d1ed``,
-on the same build in the same clone, while the own checks of the first run
-went on.
+Both configurations gave SIGNOFF PASS, every own check passed on both
+layouts, and ``make signoff`` ended with status 0 after 13,899 s. The
+sign-off tool was version 1.6d.
 
 The stages took:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - stage
-     - release 1.2
+     - release 1.2, ``ca260a3``
+     - first run, ``96697a9``
      - release 1.1
    * - synthesis, floorplan, scan, grid
+     - 41 s
      - 47 s
      - 34 s
    * - placement with the spare clusters, scan stitching
+     - 180 s
      - 236 s
      - 131 s
    * - clock tree
+     - 533 s
      - 629 s
      - 359 s
    * - routing
+     - 1,081 s
      - 1,310 s
      - 926 s
    * - ECO (shift session, repair and fanout split)
+     - 2,057 s
      - 2,427 s
      - 1,226 s
    * - last hold step on the routed block
+     - 143 s
      - 158 s
      - none
    * - final, GDS, five views
+     - 213 s
      - 209 s
      - 175 s
    * - metal-only ECO, its final, GDS and five views
+     - 329 s
      - 330 s
      - none
-   * - sign-off at ``130d1ed``, ECO configuration
-     - 1,032 s
+   * - sign-off, ECO configuration
+     - 1,062 s
+     - 1,032 s (rerun at ``130d1ed``)
      - none
-   * - sign-off at ``130d1ed``, base configuration
-     - 8,006 s (faults 6,971 s)
+   * - sign-off, base configuration
+     - 9,319 s (faults 8,144 s)
+     - 8,006 s (rerun at ``130d1ed``, faults 6,971 s)
      - 6,707 s
+   * - ``make check-power``, base and ECO layout
+     - 3,471 s and 3,943 s
+     - not recorded
+     - not recorded
 
-The base equals the development build ``build/b7`` of the same flow: every
-``final`` report figure, the instance record and the models equal those
-committed in ``views/`` from it (the sign-off's ``rebuilt`` and
-``make check-base`` compare them). The ECO layout equals ``build/b7-eco``.
+The two builds differ only in time, which follows the machine's load: the
+base equals the development build ``build/b7`` of the same flow, and the
+ECO layout equals ``build/b7-eco``. The sign-off's ``rebuilt`` check of
+each configuration found the rebuilt LEF and timing models equal to those
+committed in ``views/`` and ``views/base/``, its ``record`` check found
+every figure as recorded in ``runs/signoff.csv``, and ``make check-base``
+found the base's 140,889 instances equal to the committed record
+(sha256 ``e1ad7080...``).
 
 Sign-off verdicts
 -----------------
 
-The ECO configuration at ``130d1ed``::
+The base configuration::
 
-    PASS  frozen       4 of 4 items passed, 258 s
-    PASS  slack        42 of 42 items passed, 253 s
-    PASS  drc          3 of 3 items passed, 874 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    ...
+    PASS  slack        42 of 42 items passed, 666 s
+    ...
+    PASS  drc          3 of 3 items passed, 892 s
+    PASS  mutants      2 of 2 items passed, 1027 s
+    PASS  rtl          7 of 7 items passed, 1168 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 8144 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sailingship_ce: 32 passed; not applicable: frozen, levels
+
+Every check passed: rebuilt, lock, design, size, structure, placement,
+crossings, bench, antenna, equiv, grid, coverage, lvs, routing, macros,
+power, parasitics, electrical, corners, slack, ir, constrained, clocks,
+exceptions, sdc, gatesim, drc, mutants, rtl, goals, faults and record.
+``frozen`` does not apply to the base, which freezes nothing, and ``levels``
+does not apply to a flat block. All 14 planted faults were caught, among
+them ``idle_run_loaded``, which ``make check-power`` failed with
+``FAIL power idle standard cells``, and the three lane gate faults, which
+``make check-region-gates`` failed. ``patience = 3`` gave that fault's two
+gate-level bench builds three times the tool's time-out.
+
+The ECO configuration::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    ...
+    PASS  frozen       4 of 4 items passed, 250 s
+    PASS  slack        42 of 42 items passed, 265 s
+    ...
+    PASS  drc          3 of 3 items passed, 922 s
+    PASS  rtl          7 of 7 items passed, 934 s
+    PASS  mutants      2 of 2 items passed, 990 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        13 of 13 items passed, 0 s
     PASS  faults       3 of 3 items passed, 64 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS sailingship_ce-eco: 33 passed; not applicable: levels
 
-Every check passed: rebuilt, lock, design, size, structure, placement,
-antenna, crossings, grid, equiv, bench, coverage, parasitics, electrical,
-slack, corners, frozen, clocks, constrained, exceptions, sdc, macros,
-routing, lvs, power, gatesim, ir, drc, rtl, mutants, goals, faults and
-record. ``levels`` does not apply to a flat block.
+The sign-off figures of the two layouts:
 
-The base configuration at ``130d1ed``::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-    PASS  goals        7 of 7 items passed, 0 s
-    ERROR faults       13 of 14 items passed, 6971 s
-            error idle_run_loaded: bash had not finished after 60 minutes (patience = 3 triples every time-out)
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF FAIL sailingship_ce (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
-
-All of these passed: rebuilt, lock, design, size, structure, equiv,
-antenna, crossings, grid, placement, bench, coverage, macros, parasitics,
-electrical, slack, corners, lvs, power, routing, ir, drc, constrained,
-clocks, exceptions, sdc, gatesim, rtl, mutants, goals and record. The planted
-fault ``idle_run_loaded`` runs ``make check-power`` in a copy of the project,
-once without the fault and once with it, and each run builds the gate-level
-bench under Verilator. Beside the other runs, the first took 54 minutes and
-the second passed the 60-minute time-out, so the check could not decide. In
-release 1.1 the whole faults check took 6,250 s, with the base run alone. The
-base configuration now sets ``patience = 3``, which the tool's message names.
-It has not been run with that setting.
+   * - figure
+     - base
+     - ECO layout
+   * - worst setup slack, ``func`` at slow
+     - +0.196 ns
+     - +0.309 ns
+   * - worst hold slack, fast
+     - +0.046 ns
+     - +0.047 ns
+   * - workload power at typical
+     - 25.68 mW
+     - 25.69 mW
+   * - standard-cell area without fill
+     - 730,565 um2
+     - 730,565 um2
+   * - wire length
+     - 2,249,600 um
+     - 2,250,300 um
+   * - timed endpoints, exceptions, endpoints under exceptions
+     - 25,165, 16, 1,018
+     - 25,165, 16, 1,018
 
 Own checks
 ----------
 
-The own checks ran in the ``make signoff`` of ``96697a9``, on the base and
-on the ECO layout, and every one passed (their inputs are the build's and
-the check scripts, which ``130d1ed`` leaves as they were):
+Every own check passed on both layouts in the same ``make signoff``:
 
 .. code-block:: text
 
@@ -141,16 +183,50 @@ the check scripts, which ``130d1ed`` leaves as they were):
    check_floorplan: 48 passed, 0 failed
    PASS clock clk: insertion delay 2.250 ns (limit 2.7), skew 0.400 ns (limit 0.6) at slow
    PASS clock hclk: insertion delay 2.264 ns (limit 2.7), skew 0.153 ns (limit 0.6) at slow
-   scan_shift: PASS after 56 s (the ECO netlist against the base's chain report)
+   scan_shift: 0 errors in eight chains of 665 to 666 flops (the ECO netlist against the base's chain report)
    PASS gating: 98.40% of flops behind clock gates, limit 85%
-   PASS power full load standard cells: 22.798 mW at slow, limit 23.23 mW
    PASS power idle standard cells: 7.52% of full load at slow, limit 10%
    PASS power partial standard cells: 29.96% of full load at slow, limit 31%
+   PASS power partial total: 17.20% of full load at slow, limit 40%
+   PASS power full load standard cells: 22.798 mW at slow, limit 23.23 mW
    PASS spares
    eco_wiring: compared the wiring of 45618 untouched nets with the base, 0 differ
 
-``make signoff`` itself ended with status 1, from the ECO sign-off's failed
-fault and the stopped base sign-off.
+Earlier runs of this release
+----------------------------
+
+The first ``make signoff`` of this release ran on commit ``96697a9`` in the
+same way and built the same base and ECO layout. Every own check passed on
+both, with the figures above. The ECO configuration failed one planted
+fault, ``eco_clock_pin_delayed`` (``the command exited with 0 and did not
+print 'FAIL clock clk'``): the fault script
+``tests/faults/delay_clock_pin.tcl`` took the first flop of the database,
+which is now the spare flop ``spare_60_flop``, whose clock pin is on a spare
+tie, so the six delay cells went on no clock and the clock check passed.
+The base configuration's ``clock_pin_delayed`` uses the same script, so its
+run was stopped in the faults check, after 30 of its other checks had
+passed. Commit ``130d1ed`` makes the script skip spare flops and changes
+nothing else that a build reads; on a copy of the ECO layout the fault now
+delays ``u_accumulator.accumulator_i[0]`` and ``check-clock`` fails.
+
+Both configurations were then run again whole with ``--release``, at
+``130d1ed``, on the same build in the same clone, while the own checks of
+the first run went on. The ECO configuration gave SIGNOFF PASS with 33
+checks. The base configuration gave SIGNOFF FAIL::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR faults       13 of 14 items passed, 6971 s
+            error idle_run_loaded: bash had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL sailingship_ce (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+The planted fault ``idle_run_loaded`` runs ``make check-power`` in a copy of
+the project, once without the fault and once with it, and each run builds
+the gate-level bench under Verilator. Beside the other runs, the first took
+54 minutes and the second passed the 60-minute time-out, so the check could
+not decide. Commit ``ca260a3`` set ``patience = 3`` in the base
+configuration, which the tool's message names, and the release run above
+is the first with it.
 
 Spare cells
 -----------
@@ -236,6 +312,9 @@ kind free; the worst distance to one of those is 258.57 um, from
 buffers from a neighbouring cluster.
 
 .. image:: spare_clusters.png
+
+The picture comes from ``make spare-image`` on the build of the first run on
+``96697a9``, which equals the release run's.
 
 ECO of this release
 -------------------
@@ -385,6 +464,7 @@ by 0.14 mW with the ``sg13g2_buf_4`` links of the delay chains.
 Layout
 ------
 
-The ECO layout, drawn by ``make image``:
+The ECO layout, drawn by ``make image`` from the build of the first run on
+``96697a9``, which equals the release run's:
 
 .. image:: final_layout.png

@@ -262,3 +262,12 @@ global-route parasitics, as the stage column says.
      - 0
      - not run
      - 730,565
+   * - release 1.2, ``make signoff`` (``release_1_2.rst``)
+     - ca260a3
+     - whole sign-off runs of the base and the ECO layout
+     - +0.196 base, +0.309 ECO
+     - 0
+     - +0.046 fast base, +0.047 fast ECO
+     - 0
+     - 0 (LVS pass)
+     - 730,565

@@ -12,35 +12,18 @@ clock gating and six SRAMs.
 
 ![layout](runs/final_layout.png)
 
-**Release 1.1, status: signed off.** `make signoff` ran on commit `78c2c9a`
-in a fresh clone, from an empty build folder: it rebuilt every stage to the
-GDS and the hand-off views in 45 minutes, then ran the whole sign-off with
-`--release` and, beside it, the project's own checks. The verdict was
-SIGNOFF PASS, with 32 checks passed and `frozen` and `levels` not
-applicable, and every own check passed. `runs/release_1_1.rst` records the
-run. Release 1.0 stays buildable from its commit.
-
-**Release 1.2, status: not signed off. The ECO configuration passed with
-`--release` on commit `130d1ed`, from a build that `make signoff` made on
-`96697a9`. The base configuration failed there on one time-out: the planted
-fault `idle_run_loaded` ran past 60 minutes. No clean `make signoff` on one
-commit has passed.**
-`make signoff` ran on `96697a9` in a fresh clone: it rebuilt the base from
-the RTL to the GDS and views, built the metal-only ECO from it, and ran both
-sign-off configurations and the own checks of both layouts. The ECO
-configuration failed one planted fault, `eco_clock_pin_delayed`, whose
-script took the first flop of the database, a spare flop with its clock on
-a tie, and so planted nothing; the base's `clock_pin_delayed` uses the same
-script, and its run was stopped. `130d1ed` fixes the script alone (no build
-input changes), and both configurations were then run again whole with
-`--release` on the same build in the same clone: SIGNOFF PASS for
-`sailingship_ce-eco` (33 checks), and SIGNOFF FAIL for `sailingship_ce`. The
-base run passed 31 checks, `record` among them, and caught 13 of its 14
-planted faults. The 14th, `idle_run_loaded`, builds the power check's
-gate-level bench twice, and the second build ran past the tool's 60-minute
-time-out under the load of the run. The configuration now sets
-`patience = 3`. That change has not been run yet.
-Every own check passed on both layouts. `runs/release_1_2.rst` records the run.
+**Release 1.2, status: signed off.** `make signoff` ran on commit `ca260a3`
+in a fresh clone, from empty build folders: it rebuilt the base from the RTL
+to the GDS and the hand-off views, built the metal-only ECO from it, and
+then ran both sign-off configurations whole with `--release` and the
+project's own checks of both layouts. The verdicts were SIGNOFF PASS for the
+base, `sailingship_ce` (32 checks passed, 14 of 14 planted faults caught,
+`frozen` and `levels` not applicable), and SIGNOFF PASS for the ECO layout,
+`sailingship_ce-eco` (33 checks passed, `levels` not applicable); every own
+check passed on both layouts, and the target ended with status 0 after
+3 hours 52 minutes. `runs/release_1_2.rst` records the run and the earlier
+runs of this release. Releases 1.0 and 1.1 stay buildable from their
+commits.
 
 Release 1.2 adds to release 1.1, with the same function, outline, pins and
 supply straps:
@@ -56,11 +39,8 @@ supply straps:
 - a last hold step on the routed block, which took fast hold from +0.006 to
   +0.046 ns without moving the clock tree.
 
-Open:
-- SIGNOFF PASS for the base configuration;
-- a clean `make signoff` on one commit that passes both configurations.
-
-`signoff/pending` is empty, because the miss is a time-out, not a target.
+Open: nothing in this release. `signoff/pending` is empty. Written-down
+weaknesses are listed in `doc/verification.rst` and `doc/design_review.rst`.
 
 ## Releases
 
@@ -68,7 +48,7 @@ Open:
 |---|---|---|---|
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
-| 1.2 | `130d1ed` (build of `96697a9`) | ECO configuration SIGNOFF PASS, 33 checks; base SIGNOFF FAIL on one fault's time-out, 31 checks passed; every own check passing | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
+| 1.2 | `ca260a3` | SIGNOFF PASS for the base (32 checks) and for the ECO layout (33 checks), every own check passing on both | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
@@ -82,7 +62,7 @@ layout in `build/sailingship_ce-eco`.
 
 ## Targets and results
 
-The figures below come from the release 1.2 run on commit `96697a9`: the
+The figures below come from the release 1.2 run on commit `ca260a3`: the
 base layout, and the ECO layout where the row names it. `runs/release_1_2.rst`
 records the run, and `runs/release_1_1.rst` the figures of release 1.1.
 
