@@ -40,7 +40,8 @@ supply straps:
   +0.046 ns without moving the clock tree.
 
 Open: nothing in this release. `signoff/pending` is empty. Written-down
-weaknesses are listed in `doc/verification.rst` and `doc/design_review.rst`.
+weaknesses are listed in `doc/verification.rst`, `doc/design_review.rst` and
+`doc/plan.rst`.
 
 ## Releases
 
