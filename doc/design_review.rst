@@ -13,13 +13,19 @@ metal-only ECO on it) had a reading before it was taken up, which gave DR-14
 to DR-18, and a fresh reading of the spare plan and the ECO stage, before the
 base was built, gave the R5 cases. The ``running`` bench run written for
 release 1.2 found the case T5-1, and the development builds of release 1.2
-found T5-2 to T5-4.
-Each row gives the failing case, its severity,
-the fix now in the specification, and the bench run, timing check or flow run
-that covers it. Bench runs are named by their ``+test`` argument
-(``doc/verification.rst``). Every bench run named here passes on the RTL and,
-in the sign-off gate-level runs, on the synthesized and the final netlist of
-the release 1.1 run recorded in ``runs/release_1_1.rst``.
+found T5-2 to T5-4. The plan of release 1.3 (symmetric output saturation and
+the sticky ``STATUS.output_saturated`` bit, as a functional metal-only ECO on
+the release 1.2 layout) had one reading before it was taken up, against the
+requirements, the repository as released in 1.2 and the sign-off's notes,
+which gave DR-19 to DR-23. Nothing was run for that reading, so the slack
+and distance figures in its cases are estimates.
+
+Each row gives the failing case, its severity, the fix now in the
+specification, and the bench run, timing check or flow run that covers it.
+Bench runs are named by their ``+test`` argument (*Sailingship-CE
+verification*, Runs). Every bench run named here passes on the RTL and, in
+the sign-off gate-level runs, on the synthesized and the final netlist of the
+release 1.1 run (*Release 1.1 run*).
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,7 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
      - high
      - lanes 1 and 3 flush east, a column of about 465 um
      - density by band and the trial global route of the first placement in
-       ``runs/trial_placement.rst`` (56% at most, no overflow); no map image
+       *Trial placement at four paths* (56% at most, no overflow); no map image
        is committed
    * - DR-9
      - a fully registered slave cannot insert a wait state or the two-cycle
@@ -172,6 +178,83 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
      - no register copies; the spares leave the base's worst path where it
        was, and the ECO gives that path's fanout to spare strong buffers
      - the worst-path excerpt and the full-load figure of the release run
+   * - DR-19
+     - a frame sum of exactly -32768: a detector of 0x8000 on the composite
+       register's D needs 15 inputs per channel, about 30 two-input spares,
+       against about ten NAND2 and ten NOR2 in the accumulator's column, so
+       most would come from the lane bands 300 to 700 um away; in series
+       with the clamp select behind the adder's last bits it would add an
+       estimated 2 to 3 ns on a path whose slack no record gave
+     - high
+     - the stage notes the slack of every ``composite_i`` and
+       ``composite_q`` D on the release 1.2 layout first; the term is
+       ``frame[19] AND (negative overflow OR bits 14 to 0 zero)``, a zero
+       test of 14 two-input spares per channel beside the carry, joined with
+       the existing clamp net at the last gate; each gate takes the nearest
+       free spare that can serve its function, placed from the register back
+       so that the late end of the tree gets the nearest spares
+     - the composite endpoints' slack before and after in the release
+       record of release 1.3, and the sign-off slack of the release 1.3
+       layout
+   * - DR-20
+     - the flag flop's clock pin joins a clock leaf that already has 8
+       sinks, and the sign-off holds the fanout limit of 8 on clocks too, so
+       ``electrical`` fails, and the same holds for the reset and
+       scan-enable nets; the rerouted leaf moves hold at its other sinks,
+       with fast hold at +0.047 ns on the release 1.2 layout; a mux2 in front
+       of D alone leaves the chain as it was
+     - high
+     - clock leaf (ungated), reset and scan-enable nets with at most 7 loads,
+       nearest the flop; the stage fails on a touched net over the fanout
+       limit; arrival and hold of every sink of each rerouted clock net
+       before and after; the flop is stitched into chain 7 between two
+       neighbouring ``clk`` flops, and the next flop's scan input moves to
+       its output
+     - ``electrical`` and hold in the release 1.3 sign-off, ``make
+       check-clock`` on the release 1.3 layout and ``make check-scan``
+       shifting through the stitched flop, and the clock-sink report of
+       ``make clock-sinks``
+   * - DR-21
+     - the bench is at its limit of twelve runs, so a new run fails the
+       ``design`` check; the locked bench stops at its first mismatch and
+       masks its ``STATUS`` reads to bits 3 to 0, so on the release 1.3
+       netlist only ``extremes`` would fail and no read of bit 4 could fail
+     - medium
+     - the new cases go into ``extremes``, ``ahb`` and ``resets`` of the
+       patched copy, and every ``STATUS`` read after a flag event takes bit
+       4 in; the evidence is that the locked bench fails ``extremes`` on the
+       release 1.3 netlist at its first 0x8000 composite, and that the
+       patched bench fails on the release 1.2 netlist
+     - the evidence runs in the release record, and the mutants of the
+       patched RTL in the release 1.3 configuration
+   * - DR-22
+     - the composite register's D follows the frame sum in every cycle, so a
+       partial sum of +40,000 at slot 6 in a frame that ends at +1,000 would
+       set the flag, and the accumulator registers have no reset, so a random
+       frame sum before the first frame could set it in gate-level
+       simulation
+     - medium
+     - the set term is the clip of I or Q AND ``frame_last``, in the RTL
+       patch and in the gates; the flag flop sits in the accumulator's
+       column, and its output and clear term are carried to the control
+       registers through spare ``sg13g2_buf_8`` at most 450 um apart
+     - the partial-sum case and the ``STATUS`` read after reset in the
+       patched cases, and gate-level simulation of the patched bench
+       (``gatesim`` of the release 1.3 configuration)
+   * - DR-23
+     - the release 1.2 configuration compares its rebuilt models with
+       ``views/``, so once the release 1.3 views are there it fails
+       ``rebuilt`` in ``make signoff``; the ECO scripts read ``BASE_DIR``,
+       which named the base, so the release 1.3 stage would start from and
+       compare with the base, not the release 1.2 layout
+     - medium
+     - the release 1.2 layout's abstract and models go to
+       ``views/release_1_2/`` (``make views-commit-release-1-2``), to which
+       its configuration points; the release 1.3 configuration compares
+       ``views/``; the release 1.3 stage and its wiring check take the
+       release 1.2 build as ``BASE_DIR``
+     - ``rebuilt`` passing in all three configurations of the release run,
+       with release 1.2's models in ``views/release_1_2/``
    * - T5-1
      - in ``running`` lane 2 runs while its next taps are disabled, its read
        select still points at satellite 10, and the gain swap at the end of
@@ -348,7 +431,7 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
      - none needed: every lane keeps its own history count of frames run
        without a break, and a tap needs its delay within both the
        satellite's and the lane's count (Paths and taps in
-       ``doc/interface.rst``), which the model follows
+       *Sailingship-CE interface*), which the model follows
      - ``settings`` (paths enabled on stopped lanes 2 and 3 at delays 5 and
        41, lane 3 restarted); gate-level runs from random RAM contents
    * - R3-2
@@ -399,7 +482,7 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
        sinks; the trial then gave 2.68 ns and 0.50 ns of skew at the tree
        stage with 34 nets to trim
      - ``check-clock`` and the sign-off's clock checks on the final layout
-       (``runs/release_1_1.rst``)
+       (*Release 1.1 run*)
    * - R4-4
      - a region enable stuck at 1 changes no register, so the bench cannot
        see it, and a lane RAM access with its lane gate shut would be lost
@@ -414,7 +497,7 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
        and 0.17 ns), and it had no row for a second gate
      - low
      - the budget has a row for the region gate and a total of 2.52 ns
-     - ``doc/plan.rst`` (Clock trunk)
+     - *Sailingship-CE implementation plan* (Clock trunk)
    * - R4-6
      - the plan still said that the lane pipeline flags run on the free
        clock, that no register sees a different clock, and that the tree
@@ -423,7 +506,8 @@ the release 1.1 run recorded in ``runs/release_1_1.rst``.
      - the text now says that the lane flags and RAM sit behind the lane gate
        and lose edges there, and gives the cost of the tree for release 1.0
        only
-     - ``doc/plan.rst`` (Clocks, resets and test; Clock tree)
+     - *Sailingship-CE implementation plan* (Clocks, resets and test; Clock
+       tree)
    * - R4-7
      - the ``hclk`` root delay for shift was set to the mean ``clk`` arrival
        of release 1.0, and the region gates move that mean

@@ -8,22 +8,53 @@ fabric programs it over AHB-Lite on ``hclk``. It is hardened flat on IHP
 SG13G2 as a hard macro with six SRAMs inside. The chip carries two instances,
 one per RF output, in a row between the generator to the north and the
 interpolator to the south. What the block does at its ports and registers is
-specified in ``doc/interface.rst``. This guide gives what you need to place,
-power, clock and time the instances.
+specified in *Sailingship-CE interface*. This guide gives what you need to
+place, power, clock and time the instances.
 
 Unless a table says otherwise, every figure in this guide comes from the
 release build of commit ``78c2c9a`` (``make signoff``, build folder
 ``build/sailingship_ce``), release 1.1. A figure that rests on another run
 names that run.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes what the block sends and reports, and nothing that you
+place, power or route to:
+
+* Composite I and Q saturate symmetrically to -32767 to 32767. A frame sum of
+  -32768 or below now gives 0x8001, where earlier releases gave 0x8000, so
+  the interpolator never receives 0x8000, and the output side can negate or
+  conjugate any composite sample without overflow.
+* ``STATUS`` bit 4, ``output_saturated``, is a sticky flag that a clipped
+  composite sample sets and a write of 1 clears. In earlier releases the
+  bit is reserved and reads 0. Note that software which clears ``STATUS`` by
+  writing all ones now clears this bit too.
+
+*Sailingship-CE interface* gives the full behaviour, and its section
+Releases 1.0 to 1.2 lists what differs in the earlier releases.
+``BLOCK_ID`` is unchanged.
+
+The change is a metal-only ECO on the release 1.2 layout, made with its spare
+cells. The outline, the pins, the supply straps, the obstructions and the
+LEF abstract stay as in release 1.2, and ``make check-floorplan`` still
+holds the built abstract to release 1.0. The GDS differs from release 1.2 in
+metal and vias alone. The timing models are new, because the change puts
+logic in front of the composite registers and reroutes nets, so take the new
+``sailingship_ce_slow.lib`` and ``sailingship_ce_fast.lib`` from ``views/``.
+The abstract and models of release 1.2 are kept in ``views/release_1_2/``
+for the sign-off of that layout. The new flag flop joins scan chain 7 (see
+Test). The slack, clock and power figures of the release 1.3 layout come
+from its release run.
+
 Changes in release 1.2
 ----------------------
 
-The views of release 1.2 in ``views/`` come from its ECO layout, which is
-the block to place. For the chip nothing moves: the outline, the pins, the
-supply straps and the obstructions stay as in release 1.0, the LEF abstract
-equals that of release 1.1 byte for byte, and ``make check-floorplan`` holds
-every built abstract to release 1.0. The timing models are new, because the
+The views of release 1.2 came from its ECO layout, which was the block to
+place, and are now kept in ``views/release_1_2/``. For the chip nothing
+moved: the outline, the pins, the supply straps and the obstructions stay as
+in release 1.0, the LEF abstract equals that of release 1.1 byte for byte,
+and ``make check-floorplan`` holds every built abstract to release 1.0. The timing models are new, because the
 base is placed and routed again around the spare cells, so take the new
 ``sailingship_ce_slow.lib`` and ``sailingship_ce_fast.lib``. Their arcs
 moved by up to about 1% against those of the base layout, which
@@ -124,9 +155,14 @@ Hand-off views
 timing models are also committed in ``views/``. The sign-off's ``rebuilt``
 check proves that the committed copies equal the ones just built, and
 ``make views-commit`` copies the built ones into ``views/`` after a release
-build. From release 1.2 the views come from the ECO layout
-(``build/sailingship_ce-eco``), and ``make views-commit-base`` keeps the
-base layout's own timing models in ``views/base/`` for the base's sign-off.
+build. The views come from the layout of the latest release, which for
+release 1.3 is ``build/sailingship_ce-eco-saturation``
+(``make views-commit BUILD_DIR=build/sailingship_ce-eco-saturation``). The
+earlier layouts keep their own models for their own sign-off:
+``make views-commit-release-1-2`` copies the abstract and timing models of
+the release 1.2 layout (``build/sailingship_ce-eco``) into
+``views/release_1_2/``, and ``make views-commit-base`` copies the base
+layout's timing models into ``views/base/``.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +456,8 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through
-synchronizers in their own domains. ``doc/interface.rst`` (Resets) gives the
-full behaviour.
+synchronizers in their own domains. *Sailingship-CE interface* (Resets)
+gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -467,10 +503,10 @@ Every chain runs from ``scan_in[i]`` to ``scan_out[i]``.
    * - chains
      - flops each
      - clocks
-   * - 0 and 1
+   * - 0, 1 and 7
      - 653
      - ``clk``
-   * - 2, 4, 5, 6, 7
+   * - 2, 4, 5 and 6
      - 652
      - ``clk``
    * - 3
@@ -480,10 +516,15 @@ Every chain runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 The lockup latch is an ``sg13g2_dllrq_1`` on ``hclk`` with its reset tied
 high. It is open while ``hclk`` is low, so the last ``hclk`` bit holds through
-the next rising edge of ``clk``. Shift runs at 25 MHz with ``test_mode`` and
-``scan_en`` both at 1. ``scan_en`` selects the scan input of every flop and
-opens every clock gate, and ``test_mode`` bypasses the reset synchronizers,
-so that ``rst_n`` and ``hresetn`` reach the flops directly. Drive ``clk`` and
+the next rising edge of ``clk``. Chain 7 had 652 flops up to release 1.2. In
+release 1.3 the flag flop of ``STATUS.output_saturated`` joins it between two
+neighbouring ``clk`` flops, through a spare ``sg13g2_mux2_1`` in front of its
+D, and the chain report of the release 1.3 layout gives its place.
+
+Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` both at 1.
+``scan_en`` selects the scan input of every flop and opens every clock gate,
+and ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
+``hresetn`` reach the flops directly. Drive ``clk`` and
 ``hclk`` from the one tester clock with the same delay to the block's pins,
 since shift was signed off with the two in phase. In functional use both
 ``test_mode`` and ``scan_en`` must be 0.
@@ -520,4 +561,4 @@ What was run for the release
        was not analysed.
    * - open rows
      - none: ``signoff/pending`` is empty, and the release run's verdict
-       and the project's own checks are in ``runs/release_1_1.rst``
+       and the project's own checks are in *Release 1.1 run*

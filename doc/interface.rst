@@ -6,9 +6,10 @@ It takes one I/Q sample per cycle from twelve satellite slots, delays the
 history of every satellite along ``PATHS`` paths, multiplies each path by a
 complex gain that the fading processor renews every 64 composite samples, and
 emits one 16-bit I/Q composite sample every 12 cycles. This document gives
-everything that can be seen at the ports and registers. The behaviour is
-bit-exact against the reference model in ``model/``. Figures below are for the
-built value ``PATHS = 4``.
+everything that can be seen at the ports and registers of release 1.3. The
+behaviour is bit-exact against the reference model, which is ``model/`` with
+the release 1.3 patch of ``eco/saturation/`` applied. Figures below are for
+the built value ``PATHS = 4``.
 
 Ports
 -----
@@ -102,7 +103,7 @@ Number formats
      - LSB = 2^-12, never overflows
    * - composite output
      - 16
-     - frame sum saturated to -32768 to 32767
+     - frame sum saturated to -32767 to 32767
    * - filter state, powers, coefficients
      - 18
      - two's complement Q2.16
@@ -176,7 +177,11 @@ output never depends on history that the engine has not written. At a delay
 of 0 the tap uses the current sample.
 
 The frame sum is the sum of all contributions of the frame, 12 x ``PATHS``
-taps, in 20 bits. The composite sample is ``sat(sum, 16)`` for I and Q.
+taps, in 20 bits. The composite sample is the frame sum clamped to -32767 to
+32767, for I and Q separately. A sum above 32767 gives 0x7FFF, and a sum of
+-32768 or below gives 0x8001, so 0x8000 never appears at the output. The
+clipping is symmetric, so heavy clipping adds no DC offset, and you can
+negate or conjugate any composite sample without overflow.
 
 Output timing
 ~~~~~~~~~~~~~
@@ -366,8 +371,7 @@ ignored.
    * - 0x404
      - ``STATUS``
      - RW
-     - [0] ``slot_error``, [1] ``update_overrun`` (sticky, write 1 to
-       clear); [2] ``settings_pending``, [3] ``update_busy`` (read-only)
+     - [4:0] status bits, see Status bits below
    * - 0x408
      - ``UPDATE_CYCLES``
      - RO
@@ -397,6 +401,54 @@ ignored.
 
 ``BLOCK_ID`` and ``BLOCK_STATUS`` are in the ``hclk`` domain. Every other
 register is in the compute domain and is reached through the crossing.
+
+Status bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 18 52
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``slot_error``
+     - sticky, write 1 to clear
+     - a sample carried another slot than the next one (Sample input)
+   * - 1
+     - ``update_overrun``
+     - sticky, write 1 to clear
+     - an update had not finished at a trigger frame (Update schedule)
+   * - 2
+     - ``settings_pending``
+     - read-only
+     - settings writes wait for the next frame start (Settings)
+   * - 3
+     - ``update_busy``
+     - read-only
+     - a fading update is running
+   * - 4
+     - ``output_saturated``
+     - sticky, write 1 to clear
+     - a composite sample was clipped
+
+``output_saturated`` is set when a composite sample is loaded whose frame sum
+of I or Q lies outside -32767 to 32767, a sum of exactly -32768 included. It
+is 1 from the ``clk`` edge at which ``composite_valid`` rises with that
+sample. Only the frame sum of a complete frame counts. A partial sum outside
+the range within a frame does not set the bit when the frame ends in range,
+and a dropped frame, which gives no composite sample, does not set it either.
+
+A write to ``STATUS`` clears each sticky bit whose data bit is 1 and leaves
+the others, and the read-only bits ignore it. When the event of a sticky bit
+and a write that clears it act in the same ``clk`` cycle, the event wins and
+the bit stays 1. Seen from the bus, a clear and a clipped composite that
+loads while the write is passing through the crossing meet in either order,
+so the bit can then read 0 or 1. A clipped composite that loads after the
+write has completed on the bus always sets the bit again. A compute reset
+clears the three sticky bits, and a fabric reset leaves them as they are.
 
 Parameter RAM map
 ~~~~~~~~~~~~~~~~~
@@ -535,5 +587,21 @@ Requests that meet
        Resets
    * - fabric reset and a bus transfer
      - carried out whole or not at all, with no response
+   * - sticky status event and a write of 1 to its ``STATUS`` bit
+     - the event wins in the same ``clk`` cycle; seen from the bus the order
+       is free while the write passes through the crossing (Status bits)
    * - two bus transfers
      - one at a time, in order
+
+Releases 1.0 to 1.2
+-------------------
+
+Releases 1.0 to 1.2 differ from this description in two points:
+
+* The composite sample is ``sat(sum, 16)``, the frame sum clamped to -32768
+  to 32767. A frame sum of -32768 or below gives 0x8000, so -32768 itself
+  passes unchanged. Sums above 32767 give 0x7FFF, as in release 1.3.
+* ``STATUS`` bit 4 is reserved. It reads 0, and writing it has no effect.
+
+Everything else at the ports and registers is the same, ``BLOCK_ID``
+included.

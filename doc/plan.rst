@@ -4,7 +4,7 @@ Sailingship-CE implementation plan
 Sailingship-CE is the channel-fading engine that sits between the signal
 generator and the output interpolator of the constellation simulator chip.
 The chip carries two copies, one per RF output. This plan is the block's
-specification together with ``doc/interface.rst``, which states everything
+specification together with *Sailingship-CE interface*, which states everything
 that is seen at the ports and registers. The block is hardened flat on IHP
 SG13G2 at 115 MHz with full scan, fine-grained clock gating and six SRAMs, at
 ``PATHS = 4``.
@@ -158,7 +158,7 @@ further reason for four. The ``workload`` bench run measures 607 cycles (``UPDAT
 holds four words per satellite and path (``48p + 4s + w``), 192 words at four
 paths: the two outputs of each filter in bits 17 to 0 and the Doppler phase of
 the path in the spare bits of the first two words. The parameter map is in
-``doc/interface.rst``.
+*Sailingship-CE interface*.
 
 Memories
 --------
@@ -313,14 +313,15 @@ latest sink has none on its path, which brought the latest sink from 3.07 to
 2.68 ns at the tree stage. On the final layout the latest sink is the
 accumulator's ``frame_last`` flop at 2.485 ns, on the ungated tree behind
 eleven delay buffers and the ECO's clock-slew buffer, with 0.448 ns of skew
-(``runs/power_recovery.rst``).
+(*Idle and partial-load power for release 1.1*).
 
 In release 1.2 every link of a delay chain that drives only the next delay
 buffer becomes a ``sg13g2_buf_4``, and the last link keeps its
 ``sg13g2_buf_8`` for the tree below it. The chains get slower, so links on
 the path of the latest sink are then taken out until that sink is back within
 20 ps of where it was. Unlike smaller buffers throughout, this moves the
-latest sink by nothing and leaves few sinks early (``runs/spares_and_eco.rst``).
+latest sink by nothing and leaves few sinks early (*Spare cells, the running
+run and the metal-only ECO*).
 With ``sg13g2_buf_2`` links the routed tree spread to 0.576 ns of skew.
 
 Clock tree
@@ -507,8 +508,9 @@ the Liberty fanout limit), and its outputs open.
    * - ``flop``
      - ``sg13g2_dfrbpq_1``
      - 48.99
-     - a register with reset; the scan twin is not used, because spare flops
-       stay out of the chains
+     - a register with reset; the scan twin is not used, because free spare
+       flops stay out of the chains, and a change that uses one stitches it
+       in through a spare ``mux2``
    * - ``gate``
      - ``sg13g2_slgcp_1``
      - 30.84
@@ -614,11 +616,14 @@ Late changes
 The frozen design's RTL and flow scripts stay as they are, so that ``make``
 rebuilds its base exactly. ``views/`` holds the list of every base instance
 with its master, place and orientation, and ``make check-base`` fails when a
-rebuilt base differs from it. A change after freeze is a metal-only ECO on the
-base's final database, made by the stage ``flow/metal_eco.tcl`` in
+rebuilt base differs from it. A change after freeze is a metal-only ECO, made
+by the stage ``flow/metal_eco.tcl`` on the final database of the layout
+before it, which ``BASE_DIR`` names. Release 1.2 is built on the base in
 ``build/sailingship_ce-eco`` and signed off by
-``signoff/sailingship_ce-eco.toml``, which holds the base's cells, fill, pins
-and outline frozen.
+``signoff/sailingship_ce-eco.toml``. Release 1.3 is built on the release 1.2
+layout in ``build/sailingship_ce-eco-saturation`` and signed off by
+``signoff/sailingship_ce-eco-saturation.toml``. Each configuration holds the
+cells, fill, pins and outline of the layout that its ECO started from.
 
 The stage reads the change from ``eco/``, a Tcl file run in the stage with
 these commands at hand:
@@ -663,11 +668,25 @@ database (``flow/eco_wiring.py``), and the stage fails when any other net's
 wiring differs from the base in one word. The final, GDS and view steps then
 run as for the base, and the hand-off views come from this layout.
 
+The stage fails when a touched net has more loads than the fanout limit of 8.
+It writes every cell whose connections changed, with its pins after the
+change, into ``reports/change_list.txt``, each marked as a used spare, a
+retired cell (output open) or a rewired one. ``make`` then fails unless that
+list equals the one committed with the change (``eco/release_1_2.changes``,
+``eco/saturation.changes``), so a rebuilt ECO that lands on other cells is
+seen at once. After a deliberate change of ``eco/`` or of the layout that it
+starts from, ``make change-list`` takes the new list for review and commit.
+
 A later functional change is built the same way from one checkout:
 
 1. Write the RTL change as a patch in ``eco/`` and apply it to a copy of the
-   RTL. The bench and its cases stay as they are, and a new run goes in new
-   files.
+   RTL. A change that alters what the ports or registers show also patches
+   the reference model, the case generator and the bench in the copy, and
+   the cases are generated again there from the patched model. The locked
+   bench, model and cases of the checkout stay as they are. The bench may
+   have at most twelve runs, so while it has twelve, the new stimulus goes
+   into existing runs, and every check in them that can see a changed value
+   (a register mask, for example) is widened to take it in.
 2. Synthesize the copy with ``flow/synth.tcl``, and compare it with the
    base's synthesis to find the registers whose next-state logic changed.
 3. Write the change file in ``eco/``: for each changed cone, take a free
@@ -676,7 +695,142 @@ A later functional change is built the same way from one checkout:
    the cone no longer needs. New registers take spare flops, and a new
    register group takes a spare clock gate. Antenna diodes of the clusters
    serve rerouted nets that break the rule.
-4. Point ``files.synth`` of the ECO configuration at the new synthesis, so
-   that equivalence compares the ECO's netlist with the changed RTL, and run
-   ``make signoff``, which rebuilds the base, checks it against the record,
-   builds the ECO from it and signs off both.
+4. Give the change a sign-off configuration of its own, whose ``design`` is
+   the copy's ``design.json`` and whose ``files.synth`` is the new synthesis,
+   so that the bench and equivalence judge the changed RTL. Its ``[frozen]``
+   table starts from the previous layout and leaves ``logic`` out. The
+   previous layout's models move to a folder of their own, to which its
+   configuration points, and the new configuration compares ``views/``.
+5. Show the change both ways: the locked bench must fail on the new netlist
+   where the outputs changed, and the patched bench must fail on the old one.
+6. Run ``make signoff``, which rebuilds the base, checks it against the
+   record, builds each ECO from the layout before it and signs off every
+   configuration.
+
+Release 1.3 change
+------------------
+
+Release 1.3 makes the composite saturation symmetric and adds the sticky bit
+``STATUS.output_saturated`` (*Sailingship-CE interface*, Status bits). It is
+a functional metal-only ECO on the release 1.2 layout.
+
+The RTL patches in ``eco/saturation/`` clamp the accumulator's output at
+-32767 and give the accumulator a ``composite_clip`` output (``frame_last``
+and a frame sum out of range), which sets the flag in
+``control_registers``. The patches of the model, the case generator and the
+bench go with them. ``make saturation-source`` applies them, with fuzz off,
+to a copy in ``build/sailingship_ce-eco-saturation/source``, generates the
+cases again there, checks that the ``running`` case still agrees with the
+patched model and writes a ``design.json`` that names the copy. The patched
+bench reads its cases from the copy. The new stimulus goes into
+``extremes``, ``ahb`` and ``resets``. ``flow/saturation_root.sh`` then
+writes the run root ``build/sailingship_ce-eco-saturation/root``, where the
+copy takes the place of the RTL, model, bench and cases beside links to the
+rest of the project, so that the own checks that simulate run on release 1.3
+from there (``make own-checks-saturation``).
+
+``make metal-eco-saturation`` synthesizes the copy and runs the stage with
+``BASE_DIR`` set to ``build/sailingship_ce-eco`` and the change
+``eco/saturation.tcl``, then the final, GDS and view steps and
+``make clock-sinks``. The stage thus starts from the release 1.2 layout, and
+its wiring comparison and ``check-eco-wiring`` hold every untouched net to
+that layout, not to the base. Its change list is ``eco/saturation.changes``.
+
+Logic
+~~~~~
+
+Synthesis builds bits 0 to 14 of each composite register as
+``NAND(NAND(in_range, frame[b]), not_positive)``, where ``in_range`` is low
+only on a negative overflow and ``not_positive`` only on a positive one. The
+sums that now give 0x8001 are those of the term::
+
+    negative = frame[19] AND (negative overflow OR frame[14:0] == 0)
+
+The zero test of bits 14 to 0 takes 14 two-input spare gates per channel:
+seven NORs of bit pairs, three NANDs of pairs of those, a NOR and an
+AND-NOT that join them into bits 0 to 7 and 8 to 13, a NAND of the two, and
+an OR with bit 14. These bits settle well before the clamp nets, which
+follow the carry into bits 15 to 19, so the test runs beside the carry, and
+the existing clamp net ``in_range`` joins it only at the last gate, an AOI21
+that also takes the complement of the sign. An AOI21 spare then replaces the
+bit-0 select NAND of each register and gives ``NOT((in_range AND frame[0])
+OR negative)``, so bit 0 is forced to 1. The NAND is retired with its inputs
+tied and stays as a spare. New loads go on the clamp nets ahead of their
+fanout buffers, which are full.
+
+The flag's set term is ``frame_last AND (negative_i OR negative_q OR either
+positive clamp)``, one OAI21 fed by an OR of the two negative terms and a
+NAND of the two ``not_positive`` nets. Its clear term is ``NOT(flag AND
+NOT(write_status AND wdata[4]))``, an OAI21 on the complement of
+``write_status`` that the ``slot_error`` flag already uses and on the
+existing inverter of ``request_wdata[4]``. A NAND of the two gives the next
+state, so a clip in the same cycle wins over the clear. In the status read,
+the AOI22 in front of ``request_rdata[4]`` took bit 4 of words 0, 2 and 3
+under a NOR3 select that left the status word out. A spare NOR2 takes that
+select without its status-word term, and a spare mux2 puts the flag on the
+AOI22's data input when the status word is read.
+
+Each gate takes the nearest free spare that can serve its function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - spares that serve it
+   * - NOR
+     - ``nor2``, or ``aoi21`` with A1 and A2 joined
+   * - NAND
+     - ``nand2``, ``oai21`` with A2 low, or ``aoi21`` with B1 low
+   * - AND, OR, AND-NOT
+     - ``mux2``
+   * - AOI21, OAI21, MUX2
+     - ``aoi21``, ``oai21``, ``mux2``
+   * - inverter, buffer
+     - ``inv`` or ``xnor2`` with B low, ``buf``
+
+The gates are placed from the register back to the frame sum, one level of
+both channels at a time, so that the late end of each tree takes the
+nearest spares and the pair NORs, whose inputs settle first, reach furthest.
+
+Flag flop and scan
+~~~~~~~~~~~~~~~~~~
+
+The flag is the free spare ``sg13g2_dfrbpq_1`` nearest the middle of the
+composite registers, in the accumulator's column, so that the set term stays
+short and only the flag and its clear term travel to the control registers.
+Its clock is the nearest leaf that comes from ``clk`` through buffers and
+inverters alone, with no clock gate, its reset the nearest net of the compute
+reset, and its scan mux select the nearest net of ``scan_en``. Each of the
+three nets has at most 7 loads before the new pin joins it, since the
+sign-off holds the fanout limit of 8 on clock nets too. The stage notes the
+arrival at slow and the hold slack at fast of every sink of the chosen leaf,
+and ``make clock-sinks`` writes both for every sink of every rerouted clock
+net, on the release 1.2 layout and on the release 1.3 layout.
+
+The spare flop has no scan input, so a spare mux2 in front of its D takes
+the chain while ``scan_en`` is high. It is stitched into scan chain 7, one of
+the shortest chains at 652 flops, between the two neighbouring ``clk`` flops
+whose link it lengthens least, and the scan input of the next flop moves to
+the flag's output. The stage writes the chain report with the flag in its
+place, and ``check-scan`` shifts through it.
+
+The flag and its clear term run between the accumulator's column and the
+control registers, about 1,700 um apart, and ``frame_last`` runs
+to the set gate where that is far. Each of these nets is carried through
+spare ``sg13g2_buf_8`` placed along the line at most 450 um apart, since the
+size-1 spare gates and the flop would be slow on such a wire.
+
+``check-spares`` holds the 150 um limit to the clusters as placed, used
+cells included, because a metal-only change cannot move a cluster and takes
+its spares where its logic sits. It also reports the worst distance to a
+cluster with every kind still free, which shows how far the next change may
+have to reach. A used spare flop may sit on a chain, and only free ones must
+stay off.
+
+The release record gives the slack of the composite endpoints before and
+after the change, the spares used with their distances, the rerouted nets
+and the clock sinks. The configuration's own planted faults drop the -32768
+term of ``composite_q`` and let the set term ignore ``frame_last``, which
+equivalence must find, and leave the clear term open, which the gate-level
+bench must find.
