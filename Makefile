@@ -76,18 +76,37 @@ gds: $(BUILD_DIR)/final/final.gds
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/$(CTS_INPUT).odb $(FUNC_SDC)
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb
 
-# Metal-only ECO of the release
-# It starts from the base's final database, takes its change from eco/, and builds in a folder of its
-# own, where the final, GDS and view steps run as for the base. The touched nets are routed in a scratch
-# session with every other net held, and their wiring is spliced into the patched database.
-export BASE_DIR = build/$(DESIGN)
+# Metal-only ECOs of the releases
+# Release 1.2 starts from the base's final database and release 1.3 from release 1.2's. Each takes its
+# change from eco/ and builds in a folder of its own, where the final, GDS and view steps run as for the
+# base. The touched nets are routed in a scratch session with every other net held, and their wiring is
+# spliced into the patched database. The change list that the patch step writes must equal the
+# committed one.
+MAIN_DIR = build/$(DESIGN)
 export ECO_DIR = build/$(DESIGN)-eco
-export ECO_CHANGE = eco/release_1_2.tcl
-ECO_SCRIPTS = flow/metal_eco.sh flow/metal_eco.tcl flow/eco_route.py flow/eco_wiring.py $(ECO_CHANGE)
+export SATURATION_DIR = build/$(DESIGN)-eco-saturation
+ECO_SCRIPTS = flow/metal_eco.sh flow/metal_eco.tcl flow/eco_route.py flow/eco_wiring.py
 
-ifeq ($(BUILD_DIR),$(ECO_DIR))
-$(BUILD_DIR)/eco.odb: $(BASE_DIR)/final/final.odb $(BASE_DIR)/views/$(DESIGN)_slow.spef $(ECO_SCRIPTS) $(STAGE_DEPS)
+ifeq ($(BUILD_DIR),$(SATURATION_DIR))
+export BASE_DIR = $(ECO_DIR)
+export ECO_CHANGE = eco/saturation.tcl
+export SCAN_CHAINS_IN = $(MAIN_DIR)/reports/scan_chains.txt
+ECO_CHANGE_LIST = eco/saturation.changes
+# The violations against held nets stop falling after six to eight iterations, and the round then frees them
+export ECO_ROUTE_ITERATIONS = 10
+else
+export BASE_DIR = $(MAIN_DIR)
+export ECO_CHANGE = eco/release_1_2.tcl
+ECO_CHANGE_LIST = eco/release_1_2.changes
+endif
+
+ifneq ($(filter $(BUILD_DIR),$(ECO_DIR) $(SATURATION_DIR)),)
+$(BUILD_DIR)/eco.odb: $(BASE_DIR)/final/final.odb $(BASE_DIR)/views/$(DESIGN)_slow.spef $(ECO_SCRIPTS) $(ECO_CHANGE) \
+		$(ECO_CHANGE_LIST) $(STAGE_DEPS)
 	$(call timed,metal-eco,flow/metal_eco.sh 2>&1 | tee $(LOGS)/metal_eco.log)
+	@diff -u $(ECO_CHANGE_LIST) $(BUILD_DIR)/reports/change_list.txt \
+		|| { echo "metal-eco: FAIL the change list differs from $(ECO_CHANGE_LIST)"; exit 1; }
+	@echo "metal-eco: the change list equals $(ECO_CHANGE_LIST)"
 else
 # ECO on the routed database, after listing the hold misses of scan shift in a session of their own,
 # and the hold misses left on its routed wires padded in another
@@ -99,14 +118,45 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_hold.sh flow/
 	$(call timed,eco-hold,flow/eco_hold.sh 2>&1 | tee $(LOGS)/eco_hold.log)
 endif
 
-.PHONY: metal-eco check-eco-wiring
+# Take a new change list after a change of eco/ or of the database it starts from
+.PHONY: change-list
+change-list:
+	cp $(BUILD_DIR)/reports/change_list.txt $(ECO_CHANGE_LIST)
+
+.PHONY: metal-eco metal-eco-saturation saturation-source check-eco-wiring
 metal-eco:
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) gds views
 
-# Compare every net that the ECO did not touch with the base
+# Release 1.3 sources
+# The patches of eco/saturation/ go onto a copy of the RTL, model, bench and cases, whose design.json
+# names the copy. The run root beside it holds that design.json with the project's paths, links to the
+# copy and to everything else of the project, so that the own checks that simulate run on release 1.3
+# from there.
+SATURATION_SOURCE = $(SATURATION_DIR)/source
+SATURATION_ROOT = $(SATURATION_DIR)/root
+SATURATION_INPUTS = $(wildcard eco/saturation/*) $(RTL_FILES) design.json $(wildcard model/*.py tb/* tests/cases/*)
+
+saturation-source: $(SATURATION_SOURCE)/design.json
+
+$(SATURATION_SOURCE)/design.json: $(SATURATION_INPUTS)
+	$(call timed,saturation-source,eco/saturation/source.sh $(SATURATION_SOURCE))
+	flow/saturation_root.sh $(SATURATION_SOURCE) $(SATURATION_ROOT)
+
+metal-eco-saturation: saturation-source
+	$(MAKE) --no-print-directory BUILD_DIR=$(SATURATION_DIR) \
+		RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SATURATION_SOURCE)/design.json"))["files"]))')" \
+		synth gds views clock-sinks
+
+# Arrival and hold at every sink of each rerouted clock net, before and after the ECO
+.PHONY: clock-sinks
+clock-sinks:
+	$(call timed,clock-sinks,for layout in $(BASE_DIR) $(BUILD_DIR); do \
+		SINKS_LAYOUT=$$layout $(OPENROAD) flow/eco_clock_sinks.tcl || exit 1; done 2>&1 | tee $(LOGS)/clock_sinks.log)
+
+# Compare every net that the ECO did not touch with the layout it started from
 check-eco-wiring:
-	$(call timed,check-eco-wiring,BUILD_DIR=$(ECO_DIR) openroad -python -exit flow/eco_wiring.py compare \
-		$(ECO_DIR)/final/final.odb 2>&1 | tee $(LOGS)/check_eco_wiring.log)
+	$(call timed,check-eco-wiring,openroad -python -exit flow/eco_wiring.py compare \
+		$(BUILD_DIR)/final/final.odb 2>&1 | tee $(LOGS)/check_eco_wiring.log)
 
 # Final database, netlist, SDC, LEF and SPEF at each corner
 $(BUILD_DIR)/final/final.odb: $(BUILD_DIR)/eco.odb flow/final.tcl $(STAGE_DEPS)
@@ -153,13 +203,19 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final/final.odb $(VIEWS)/$(DESIGN)_%.spef
 	$(call timed,view-$*,CORNERS=$* VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/view_$*.log)
 
 # Copy the built abstract and timing models into views/, where the sign-off compares them with a rebuild
+# The hand-off views come from the release 1.3 layout (make views-commit BUILD_DIR=$(SATURATION_DIR)).
 .PHONY: views-commit
 views-commit: views
 	@mkdir -p views
 	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/
 
-# The base layout's own timing models, which the base's sign-off compares with its rebuild
-.PHONY: views-commit-base
+# Release 1.2's layout and the base keep their own models, for their own sign-off configurations
+.PHONY: views-commit-release-1-2 views-commit-base
+views-commit-release-1-2:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) views
+	@mkdir -p views/release_1_2
+	cp $(ECO_DIR)/views/$(DESIGN).lef $(foreach corner,$(CORNERS),$(ECO_DIR)/views/$(DESIGN)_$(corner).lib) views/release_1_2/
+
 views-commit-base: views
 	@mkdir -p views/base
 	cp $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) views/base/
@@ -173,14 +229,17 @@ edge-reference:
 OWN_CHECKS = $(foreach check,check-power check-clock check-gating check-reset-x check-scan check-operand-hold check-region-gates check-spares check-base,\
 	$(if $(shell grep -h '^$(check):' $(MAKEFILE_LIST)),$(check)))
 
-# The base is built first and the ECO from it. Both sign-off runs and the own checks of both layouts then
-# run side by side on fewer threads each, and the target fails if any of them fails.
+# The base is built first, release 1.2's ECO from it and release 1.3's from that. The three sign-off runs
+# and the own checks of the three layouts then run side by side on fewer threads each, and the target
+# fails if any of them fails.
 signoff:
-	rm -rf $(BASE_DIR) $(ECO_DIR)
+	rm -rf $(MAIN_DIR) $(ECO_DIR) $(SATURATION_DIR)
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory metal-eco-saturation
 	@status=0; \
-	$(MAKE) --no-print-directory -j4 -k NUM_THREADS=4 signoff-run signoff-run-eco own-checks own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory -j4 -k NUM_THREADS=4 signoff-run signoff-run-eco signoff-run-saturation \
+		own-checks own-checks-eco own-checks-saturation || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 
@@ -197,19 +256,35 @@ signoff-run-eco:
 	$(call timed,signoff-eco,signoff run signoff/$(DESIGN)-eco.toml $(RELEASE_FLAG) -j $(NUM_THREADS) > $(LOGS)/signoff_eco.log 2>&1)
 	@tail -3 $(LOGS)/signoff_eco.log
 
+signoff-run-saturation:
+	$(call timed,signoff-saturation,signoff run signoff/$(DESIGN)-eco-saturation.toml $(RELEASE_FLAG) -j $(NUM_THREADS) \
+		> $(LOGS)/signoff_saturation.log 2>&1)
+	@tail -3 $(LOGS)/signoff_saturation.log
+
 # Gating is counted on the final netlist, where the spare flops stand on a line of their own.
 own-checks:
 	$(MAKE) --no-print-directory -j1 -k GATING_NETLIST=$(BUILD_DIR)/views/$(DESIGN).v check-floorplan $(OWN_CHECKS)
 
-# Own checks of the ECO layout
-# The placed stages are the base's, because the ECO moves no cell. Scan is shifted through the ECO's final
-# netlist against the base's chain report, and gating is counted on that netlist.
+# Own checks of the ECO layouts
+# The placed stages are the base's, because an ECO moves no cell. Scan is shifted through the ECO's final
+# netlist against the chain report of the base, or the one that release 1.3's change writes, and gating
+# is counted on that netlist. The untouched nets are compared with the layout that the ECO started from.
 own-checks-eco:
-	$(MAKE) --no-print-directory -j1 -k BUILD_DIR=$(ECO_DIR) FLOORPLAN_STAGES=$(BASE_DIR) \
-		SCAN_NETLIST=$(ECO_DIR)/views/$(DESIGN).v SCAN_REPORT=$(BASE_DIR)/reports/scan_chains.txt \
+	$(MAKE) --no-print-directory -j1 -k BUILD_DIR=$(ECO_DIR) FLOORPLAN_STAGES=$(MAIN_DIR) \
+		SCAN_NETLIST=$(ECO_DIR)/views/$(DESIGN).v SCAN_REPORT=$(MAIN_DIR)/reports/scan_chains.txt \
 		GATING_NETLIST=$(ECO_DIR)/views/$(DESIGN).v \
-		check-floorplan check-clock check-scan check-gating check-power check-spares
-	$(MAKE) --no-print-directory check-eco-wiring
+		check-floorplan check-clock check-scan check-gating check-power check-spares check-eco-wiring
+
+# The checks that simulate run on release 1.3's RTL, bench and cases, from the run root.
+own-checks-saturation:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 -k BUILD_DIR=$(SATURATION_DIR) FLOORPLAN_STAGES=$(MAIN_DIR) \
+		SCAN_NETLIST=$(SATURATION_DIR)/views/$(DESIGN).v SCAN_REPORT=$(SATURATION_DIR)/reports/scan_chains.txt \
+		GATING_NETLIST=$(SATURATION_DIR)/views/$(DESIGN).v \
+		check-floorplan check-clock check-scan check-gating check-spares check-eco-wiring || status=1; \
+	$(MAKE) --no-print-directory -C $(SATURATION_ROOT) -j1 -k BUILD_DIR=$(CURDIR)/$(SATURATION_DIR) \
+		check-power check-reset-x check-operand-hold check-region-gates || status=1; \
+	exit $$status
 
 # Checks on the placed database
 check-floorplan:

@@ -13,7 +13,9 @@ neighbour_file = f"{build}/neighbour_nets.txt"
 rerouted_file = f"{build}/rerouted_nets.txt"
 FREED = 3
 ANTENNA = 4
+BLOCKED = 5
 antenna_file = f"{build}/antenna_pins.txt"
+blocked_file = f"{build}/blocked_spares.txt"
 
 # Run the routing rounds, each in a session of its own
 # A round that ends with violations between a touched net and a held one frees the held signal nets
@@ -154,16 +156,39 @@ text = open(report).read()
 print(f"eco_route: {text.count('violation type')} routing violations")
 if text.strip():
     blocking = set()
-    for sources in re.findall(r"srcs:(.*)", text):
-        for name in re.findall(r"net:(\S+)", sources):
+    blocked = set()
+    for sources, corners in re.findall(r"srcs:(.*)\n\s*bbox = \(([^)]*)\)", text):
+        names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
+        x, y = (round(float(value) * block.getDbUnitsPerMicron()) for value in corners.split(","))
+        for name in names:
             net = block.findNet(name)
             if name in touched or net is None:
                 continue
             if net.getSigType() in ("POWER", "GROUND"):
                 continue
             if net.getSigType() == "CLOCK" or net.getNonDefaultRule() is not None:
-                sys.exit(f"eco_route: FAIL violation against the clock net {name}, which is never freed, see {report}")
+                # A clock net is never freed. Where the touched net meets it at a spare's pin, that spare is
+                # left out of the next pass, so that the change takes the next nearest one.
+                spares = set()
+                reach = 15 * block.getDbUnitsPerMicron()
+                for other in names:
+                    other_net = block.findNet(other)
+                    if other in touched and other_net is not None:
+                        for iterm in other_net.getITerms():
+                            box = iterm.getInst().getBBox()
+                            inside = box.xMin() - reach <= x <= box.xMax() + reach and box.yMin() - reach <= y <= box.yMax() + reach
+                            if inside and iterm.getInst().getName().startswith("spare_"):
+                                spares.add(iterm.getInst().getName())
+                if not spares:
+                    sys.exit(f"eco_route: FAIL violation against the clock net {name}, which is never freed, see {report}")
+                print(f"eco_route: violation against the clock net {name} at the pins of {' '.join(sorted(spares))}")
+                blocked |= spares
+                continue
             blocking.add(name)
+    if blocked:
+        with open(blocked_file, "a") as file:
+            file.write("".join(f"{name}\n" for name in sorted(blocked)))
+        sys.exit(BLOCKED)
     limit = int(os.environ.get("ECO_NEIGHBOUR_LIMIT", "20"))
     if not blocking or len(neighbours | blocking) > limit:
         sys.exit(f"eco_route: FAIL the router left violations, with {len(blocking)} held nets involved, see {report}")

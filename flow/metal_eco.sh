@@ -5,10 +5,12 @@ set -uo pipefail
 build=$BUILD_DIR
 threads=${NUM_THREADS:-8}
 
-# Apply the change, route it, and go round again while a routed net breaks the antenna rule
-# Each pass starts from the base, with the pins that need a spare diode listed by the passes before.
-rm -f "$build/antenna_pins.txt"
-for pass in 1 2 3; do
+# Apply the change, route it, and go round again while a routed net breaks the antenna rule or cannot
+# reach a spare's pin without a violation against a clock net
+# Each pass starts from the base, with the pins that need a spare diode and the spares to leave out
+# listed by the passes before.
+rm -f "$build/antenna_pins.txt" "$build/blocked_spares.txt"
+for pass in 1 2 3 4; do
     echo "metal_eco: pass $pass"
     openroad -exit -no_init -no_splash -threads "$threads" flow/metal_eco.tcl || exit 1
     openroad -python -exit -threads "$threads" flow/eco_route.py
@@ -18,10 +20,10 @@ for pass in 1 2 3; do
         openroad -python -exit flow/eco_wiring.py splice
         exit $?
     fi
-    if [[ $status -ne 4 ]]; then
+    if [[ $status -ne 4 && $status -ne 5 ]]; then
         echo "metal_eco: FAIL the route step ended with status $status"
         exit 1
     fi
 done
-echo "metal_eco: FAIL antenna violations remain after three passes"
+echo "metal_eco: FAIL antenna or clock net violations remain after four passes"
 exit 1

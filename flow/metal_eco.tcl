@@ -266,6 +266,23 @@ proc path_buffers {master args} {
 lassign [worst_setup] slack startpoint endpoint
 note [format "base worst setup slack %.3f ns at slow, from %s to %s" $slack $startpoint $endpoint]
 
+# Note every signal connection before the change, for the change list
+proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {SIGNAL CLOCK}} {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "(open)" : [$net getName]}]
+        }
+    }
+    return [lsort $pins]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [connections $inst]
+}
+
 # Apply the change
 set change $::env(ECO_CHANGE)
 note "applying $change"
@@ -299,6 +316,52 @@ if {[file exists $antenna_file]} {
     close $file
 }
 note "[llength $touched] nets touched"
+
+# Hold every touched net to the fanout limit
+foreach net $touched {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $::env(SIGNAL_MAX_FANOUT)} {
+        utl::error FLW 77 "[$net getName] has $loads loads after the change, over the limit of $::env(SIGNAL_MAX_FANOUT)"
+    }
+}
+
+# Write the change list: every cell whose connections changed, with its pins after the change
+# A spare that was free is listed as used, and a cell left with its output open as retired.
+set changes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set after [connections $inst]
+    if {$after eq [dict get $before $name]} {
+        continue
+    }
+    set output_open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output_open 0
+        }
+    }
+    if {[string match spare_* $name]} {
+        set kind used
+    } elseif {$output_open} {
+        set kind retired
+    } else {
+        set kind rewired
+    }
+    lappend changes "$kind $name [[$inst getMaster] getName] [join $after { }]"
+}
+set file [open $reports/change_list.txt w]
+puts $file "# Change list of $change, written by flow/metal_eco.tcl"
+puts $file [join [lsort $changes] "\n"]
+close $file
+note "[llength $changes] cells changed, listed in $reports/change_list.txt"
 
 # Unroute the touched nets and list them for the router
 set file [open $build/touched_nets.txt w]

@@ -370,6 +370,13 @@ if {[llength $complete] == 0 || [llength $placed] == 0} {
     judge [expr {$worst_um <= $distance_limit_um}] distance \
         [format "worst distance %.2f um from %s to a complete cluster, limit %.0f um" $worst_um $worst_name $distance_limit_um]
 }
+# Measure against the clusters with every kind left too
+# The limit holds on the clusters as placed, used cells included, because a metal-only change can move
+# no cluster. A change takes its spares where its logic sits, and the distance to a cluster with every
+# kind still free shows how far the next change may have to reach.
+if {[llength $used]} {
+    puts "check_spares: [llength $used] spares used, so the distance limit holds on the clusters as placed"
+}
 if {[llength $all_free]} {
     lassign [worst_distance $placed $all_free] free_name free_worst
     puts [format "check_spares: worst distance %.2f um from %s to a cluster with every kind free" \
@@ -378,8 +385,9 @@ if {[llength $all_free]} {
     puts "check_spares: no cluster has every kind free"
 }
 
-# Keep the spare flops off the scan chains
+# Keep the free spare flops off the scan chains
 # Each spare Q is followed through buffers and delay cells, since a chain reaches its next SCD pin that way.
+# A used flop may be stitched into a chain by its change, which check-scan then shifts through.
 set scan_faults {}
 set free_flops 0
 foreach number [lsort -integer [dict keys $clusters]] {
@@ -409,7 +417,7 @@ foreach number [lsort -integer [dict keys $clusters]] {
                     }
                 }
             }
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] && !$is_used} {
                 set nets [list $net]
                 set seen {}
                 while {[llength $nets]} {

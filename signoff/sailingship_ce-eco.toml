@@ -39,17 +39,18 @@ figure = "nets_rerouted"
 min = 1
 max = 40
 
-# committed abstract and timing models, which come from the ECO layout
+# committed abstract and timing models of the release 1.2 layout, kept beside the hand-off views of
+# release 1.3 (make views-commit-release-1-2)
 [[rebuilt]]
-committed = "views/sailingship_ce.lef"
+committed = "views/release_1_2/sailingship_ce.lef"
 built = "$build/views/sailingship_ce.lef"
 
 [[rebuilt]]
-committed = "views/sailingship_ce_slow.lib"
+committed = "views/release_1_2/sailingship_ce_slow.lib"
 built = "$build/views/sailingship_ce_slow.lib"
 
 [[rebuilt]]
-committed = "views/sailingship_ce_fast.lib"
+committed = "views/release_1_2/sailingship_ce_fast.lib"
 built = "$build/views/sailingship_ce_fast.lib"
 
 # Faults
@@ -60,7 +61,7 @@ built = "$build/views/sailingship_ce_fast.lib"
 [[fault]]
 name = "eco_neighbour_unrouted"
 build = "openroad -python -exit tests/faults/move_eco_neighbour.py"
-command = "make check-eco-wiring"
+command = "make check-eco-wiring BUILD_DIR=build/sailingship_ce-eco"
 says = "FAIL untouched nets differ from the base"
 needs = ["build/sailingship_ce-eco/final/final.odb", "build/sailingship_ce-eco/rerouted_nets.txt", "build/sailingship_ce/final/final.odb"]
 
