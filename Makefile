@@ -92,6 +92,7 @@ export BASE_DIR = $(ECO_DIR)
 export ECO_CHANGE = eco/saturation.tcl
 export SCAN_CHAINS_IN = $(MAIN_DIR)/reports/scan_chains.txt
 ECO_CHANGE_LIST = eco/saturation.changes
+ECO_INPUTS = eco/saturation.blocked
 # The violations against held nets stop falling after six to eight iterations, and the round then frees them
 export ECO_ROUTE_ITERATIONS = 10
 else
@@ -102,7 +103,7 @@ endif
 
 ifneq ($(filter $(BUILD_DIR),$(ECO_DIR) $(SATURATION_DIR)),)
 $(BUILD_DIR)/eco.odb: $(BASE_DIR)/final/final.odb $(BASE_DIR)/views/$(DESIGN)_slow.spef $(ECO_SCRIPTS) $(ECO_CHANGE) \
-		$(ECO_CHANGE_LIST) $(STAGE_DEPS)
+		$(ECO_INPUTS) $(ECO_CHANGE_LIST) $(STAGE_DEPS)
 	$(call timed,metal-eco,flow/metal_eco.sh 2>&1 | tee $(LOGS)/metal_eco.log)
 	@diff -u $(ECO_CHANGE_LIST) $(BUILD_DIR)/reports/change_list.txt \
 		|| { echo "metal-eco: FAIL the change list differs from $(ECO_CHANGE_LIST)"; exit 1; }
@@ -342,6 +343,12 @@ cases:
 bench:
 	$(call timed,bench,signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench -j $(NUM_THREADS))
 
+# The same checks of release 1.3's patched RTL, bench and cases
+.PHONY: bench-saturation
+bench-saturation: saturation-source
+	$(call timed,bench-saturation,signoff run signoff/$(DESIGN)-eco-saturation.toml --only $(BENCH_CHECKS) \
+		--out build/signoff/bench_saturation -j $(NUM_THREADS))
+
 image:
 	$(call timed,image,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(LOGS)/image.log)
 
@@ -355,7 +362,7 @@ ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/times.txt
 	@status=0; passed=0; failed=0; \
-	for step in bench ci-flow early check-floorplan check-scan check-operand-hold check-region-gates; do \
+	for step in bench bench-saturation ci-flow early check-floorplan check-scan check-operand-hold check-region-gates; do \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else echo "== $$step FAILED" | tee -a $(LOGS)/times.txt; failed=$$((failed + 1)); status=1; fi; \
 	done; \

@@ -503,20 +503,20 @@ Every chain runs from ``scan_in[i]`` to ``scan_out[i]``.
    * - chains
      - flops each
      - clocks
-   * - 0, 1 and 7
-     - 653
+   * - 0, 1, 2, 4, 5 and 7
+     - 666
      - ``clk``
-   * - 2, 4, 5 and 6
-     - 652
+   * - 6
+     - 665
      - ``clk``
    * - 3
-     - 652
+     - 666
      - the 103 ``hclk`` flops first, then lockup latch ``scan_lockup_3``,
        then ``clk`` flops
 
 The lockup latch is an ``sg13g2_dllrq_1`` on ``hclk`` with its reset tied
 high. It is open while ``hclk`` is low, so the last ``hclk`` bit holds through
-the next rising edge of ``clk``. Chain 7 had 652 flops up to release 1.2. In
+the next rising edge of ``clk``. Chain 7 had 665 flops up to release 1.2. In
 release 1.3 the flag flop of ``STATUS.output_saturated`` joins it between two
 neighbouring ``clk`` flops, through a spare ``sg13g2_mux2_1`` in front of its
 D, and the chain report of the release 1.3 layout gives its place.

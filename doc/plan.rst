@@ -810,7 +810,7 @@ net, on the release 1.2 layout and on the release 1.3 layout.
 
 The spare flop has no scan input, so a spare mux2 in front of its D takes
 the chain while ``scan_en`` is high. It is stitched into scan chain 7, one of
-the shortest chains at 652 flops, between the two neighbouring ``clk`` flops
+the shortest chains at 665 flops, between the two neighbouring ``clk`` flops
 whose link it lengthens least, and the scan input of the next flop moves to
 the flag's output. The stage writes the chain report with the flag in its
 place, and ``check-scan`` shifts through it.

@@ -131,14 +131,22 @@ proc is_free {inst} {
     return 1
 }
 
-# A spare that an earlier pass could not reach without a violation against a clock net is left out.
+# Leave out the spares whose pins the router could not reach, those listed with the change and those that
+# an earlier pass of this build named
 set blocked {}
-if {[file exists $build/blocked_spares.txt]} {
-    set file [open $build/blocked_spares.txt]
-    set blocked [split [string trim [read $file]] "\n"]
-    close $file
-    note "leaving out [llength $blocked] spares: [join $blocked { }]"
+foreach list [list eco/saturation.blocked $build/blocked_spares.txt] {
+    if {[file exists $list]} {
+        set file [open $list]
+        foreach line [split [read $file] "\n"] {
+            if {[string trim $line] ne "" && ![string match #* $line]} {
+                lappend blocked [string trim $line]
+            }
+        }
+        close $file
+    }
 }
+set blocked [lsort -unique $blocked]
+note "leaving out [llength $blocked] spares: [join $blocked { }]"
 set spare_pool {}
 foreach {kind master} $::env(SPARE_CLUSTER) {
     dict set spare_pool $kind {}

@@ -22,7 +22,8 @@ blocked_file = f"{build}/blocked_spares.txt"
 # involved and asks for another round, in which they are routed again with the touched ones. Clock nets
 # are never freed, and the number of freed nets is bounded.
 if "ECO_ROUTE_ROUND" not in os.environ:
-    open(neighbour_file, "w").close()
+    # The neighbours freed in an earlier pass are freed again from the first round
+    open(neighbour_file, "a").close()
     for round_number in range(1, int(os.environ.get("ECO_ROUTE_ROUNDS", "4")) + 1):
         print(f"eco_route: round {round_number}", flush=True)
         child = subprocess.run(["openroad", "-python", "-exit", "-threads", os.environ.get("NUM_THREADS", "8"), __file__],
@@ -148,6 +149,22 @@ for command in commands:
     print(f"eco_route: {command}")
     design.evalTclString(command)
 
+# Name the spares with a pin of the given nets within 15 um of a point
+def spares_near(names, x, y):
+    spares = set()
+    reach = 15 * block.getDbUnitsPerMicron()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            box = iterm.getInst().getBBox()
+            inside = box.xMin() - reach <= x <= box.xMax() + reach and box.yMin() - reach <= y <= box.yMax() + reach
+            if inside and iterm.getInst().getName().startswith("spare_"):
+                spares.add(iterm.getInst().getName())
+    return spares
+
+
 # Stop on any violation that the router leaves
 report = f"{build}/reports/metal_eco_drc.rpt"
 if not os.path.exists(report):
@@ -158,8 +175,16 @@ if text.strip():
     blocking = set()
     blocked = set()
     for sources, corners in re.findall(r"srcs:(.*)\n\s*bbox = \(([^)]*)\)", text):
-        names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
+        names = re.findall(r"net:(\S+)", sources)
         x, y = (round(float(value) * block.getDbUnitsPerMicron()) for value in corners.split(","))
+        if all(name in touched for name in names):
+            # Two touched nets that the router cannot keep apart meet at a spare's pins, which the next pass
+            # leaves out
+            spares = spares_near(names, x, y)
+            if spares:
+                print(f"eco_route: violation between touched nets at the pins of {' '.join(sorted(spares))}")
+                blocked |= spares
+            continue
         for name in names:
             net = block.findNet(name)
             if name in touched or net is None:
@@ -169,27 +194,21 @@ if text.strip():
             if net.getSigType() == "CLOCK" or net.getNonDefaultRule() is not None:
                 # A clock net is never freed. Where the touched net meets it at a spare's pin, that spare is
                 # left out of the next pass, so that the change takes the next nearest one.
-                spares = set()
-                reach = 15 * block.getDbUnitsPerMicron()
-                for other in names:
-                    other_net = block.findNet(other)
-                    if other in touched and other_net is not None:
-                        for iterm in other_net.getITerms():
-                            box = iterm.getInst().getBBox()
-                            inside = box.xMin() - reach <= x <= box.xMax() + reach and box.yMin() - reach <= y <= box.yMax() + reach
-                            if inside and iterm.getInst().getName().startswith("spare_"):
-                                spares.add(iterm.getInst().getName())
+                spares = spares_near([other for other in names if other in touched], x, y)
                 if not spares:
                     sys.exit(f"eco_route: FAIL violation against the clock net {name}, which is never freed, see {report}")
                 print(f"eco_route: violation against the clock net {name} at the pins of {' '.join(sorted(spares))}")
                 blocked |= spares
                 continue
             blocking.add(name)
+    limit = int(os.environ.get("ECO_NEIGHBOUR_LIMIT", "20"))
     if blocked:
+        if len(neighbours | blocking) <= limit:
+            with open(neighbour_file, "a") as file:
+                file.write("".join(f"{name}\n" for name in sorted(blocking - neighbours)))
         with open(blocked_file, "a") as file:
             file.write("".join(f"{name}\n" for name in sorted(blocked)))
         sys.exit(BLOCKED)
-    limit = int(os.environ.get("ECO_NEIGHBOUR_LIMIT", "20"))
     if not blocking or len(neighbours | blocking) > limit:
         sys.exit(f"eco_route: FAIL the router left violations, with {len(blocking)} held nets involved, see {report}")
     print(f"eco_route: freeing {len(blocking)} held nets for the next round: {' '.join(sorted(blocking))}")

@@ -9,7 +9,7 @@ threads=${NUM_THREADS:-8}
 # reach a spare's pin without a violation against a clock net
 # Each pass starts from the base, with the pins that need a spare diode and the spares to leave out
 # listed by the passes before.
-rm -f "$build/antenna_pins.txt" "$build/blocked_spares.txt"
+rm -f "$build/antenna_pins.txt" "$build/blocked_spares.txt" "$build/neighbour_nets.txt"
 for pass in 1 2 3 4; do
     echo "metal_eco: pass $pass"
     openroad -exit -no_init -no_splash -threads "$threads" flow/metal_eco.tcl || exit 1

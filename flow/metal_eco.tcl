@@ -294,7 +294,7 @@ set antenna_file $build/antenna_pins.txt
 if {[file exists $antenna_file]} {
     set file [open $antenna_file]
     foreach line [split [string trim [read $file]] "\n"] {
-        lassign $line net_name pin_name
+        lassign [split $line " "] net_name pin_name
         set net [$block findNet $net_name]
         lassign [split $pin_name /] inst_name mterm_name
         set iterm [[$block findInst $inst_name] findITerm $mterm_name]
