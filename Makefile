@@ -244,22 +244,24 @@ signoff:
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 
-# The release bars apply once no sign-off item is pending
-# Rows keyed by a configuration's name hold sign-off items; the other rows are the project's own checks,
-# which the sign-off does not judge, so a miss listed there leaves the release bars on.
-RELEASE_FLAG = $(if $(strip $(shell grep -s '^$(DESIGN)[-:]' signoff/pending)),,--release)
+# The release bars apply to a configuration once none of its sign-off items is pending
+# Rows keyed by a configuration's name hold its sign-off items; the other rows are the project's own
+# checks, which the sign-off does not judge, so a miss listed there leaves the release bars on.
+release_flag = $(if $(strip $(shell grep -s '^$(1):' signoff/pending)),,--release)
 
 signoff-run:
-	$(call timed,signoff,signoff run $(SIGNOFF_CONFIG) $(RELEASE_FLAG) -j $(NUM_THREADS) > $(LOGS)/signoff.log 2>&1)
+	$(call timed,signoff,signoff run $(SIGNOFF_CONFIG) $(call release_flag,$(DESIGN)) -j $(NUM_THREADS) \
+		> $(LOGS)/signoff.log 2>&1)
 	@tail -3 $(LOGS)/signoff.log
 
 signoff-run-eco:
-	$(call timed,signoff-eco,signoff run signoff/$(DESIGN)-eco.toml $(RELEASE_FLAG) -j $(NUM_THREADS) > $(LOGS)/signoff_eco.log 2>&1)
+	$(call timed,signoff-eco,signoff run signoff/$(DESIGN)-eco.toml $(call release_flag,$(DESIGN)-eco) -j $(NUM_THREADS) \
+		> $(LOGS)/signoff_eco.log 2>&1)
 	@tail -3 $(LOGS)/signoff_eco.log
 
 signoff-run-saturation:
-	$(call timed,signoff-saturation,signoff run signoff/$(DESIGN)-eco-saturation.toml $(RELEASE_FLAG) -j $(NUM_THREADS) \
-		> $(LOGS)/signoff_saturation.log 2>&1)
+	$(call timed,signoff-saturation,signoff run signoff/$(DESIGN)-eco-saturation.toml \
+		$(call release_flag,$(DESIGN)-eco-saturation) -j $(NUM_THREADS) > $(LOGS)/signoff_saturation.log 2>&1)
 	@tail -3 $(LOGS)/signoff_saturation.log
 
 # Gating is counted on the final netlist, where the spare flops stand on a line of their own.

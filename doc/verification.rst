@@ -731,3 +731,71 @@ change left alone and must fail ``check-eco-wiring``,
 fail ``check-clock``, and ``eco_spare_region_removed`` removes the clusters
 between the north lane RAMs from the ECO layout and must fail
 ``check-spares``.
+
+Release 1.3 change of function
+------------------------------
+
+Release 1.3 is signed off by ``signoff/sailingship_ce-eco-saturation.toml``.
+Its design is the patched copy that ``make saturation-source`` writes in
+``build/sailingship_ce-eco-saturation/source``: the frozen RTL, model, case
+generator and bench with the patches of ``eco/saturation/`` applied, the cases
+generated again by the patched generator, and a ``design.json`` that names the
+copy. The locked bench and cases stay as they are. The patched bench differs
+from the locked one only in the folder that it reads its cases from. The new
+stimulus sits in the existing runs ``extremes``, ``ahb`` and ``resets``,
+because the bench is at its twelve runs. The generator fails unless
+``extremes`` reaches frame sums of exactly -32769, -32768, -32767, +32767 and
++32768 on I alone and on Q alone and an out-of-range partial sum in a frame
+whose sum is in range, unless each of the three runs reads the flag both set
+and clear, and unless every STATUS read after the flag's first event has bit 4
+in its mask. The flag's set, hold, clear by writing 1, no clear by writing 0,
+a clear in the same cycle as a new clip, and the compute reset are all
+played.
+
+The configuration takes the synthesis of the patched RTL as ``files.synth``,
+so ``equiv`` proves the ECO's netlist equal to the changed RTL, and holds the
+release 1.2 layout's cells, fill, pins and outline with ``[frozen]``. Its own
+planted faults act on the ECO's final database (``tests/faults/saturation_fault.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - fault
+     - change to the layout
+     - caught by
+   * - ``saturation_q_term_dropped``
+     - the -32768 term of ``composite_q`` bit 0 tied low at its AOI
+     - ``equiv``
+   * - ``saturation_clear_open``
+     - the clear side of the flag's next-state gate left open
+     - ``gatesim`` (patched bench on the netlist)
+   * - ``saturation_set_unframed``
+     - the set term's ``frame_last`` input held high
+     - ``equiv``
+
+The own checks that simulate (``check-power``, ``check-reset-x``,
+``check-operand-hold`` and ``check-region-gates``) run on release 1.3 from the
+run root ``build/sailingship_ce-eco-saturation/root``, which
+``flow/saturation_root.sh`` writes: it holds the copy's ``design.json`` with
+the project's own paths and links to the copy's RTL, bench and cases and to
+the rest of the project, so that the scripts, including the locked
+``tb/operand_hold.sh``, run unchanged on the patched sources. The physical own
+checks run as for release 1.2, with the chain report that the ECO stage
+writes, and ``check-eco-wiring`` compares every untouched net with the
+release 1.2 layout.
+
+The change is shown both ways on gate-level netlists. The patched bench fails
+on release 1.2's netlists (the base synthesis and the release 1.2 ECO
+layout) in ``extremes``, ``ahb`` and ``resets`` at their first composite of
+-32768 or below, and passes the other nine runs. The locked bench fails on
+release 1.3's netlists in ``extremes`` alone, at its first former -32768
+composite, because the locked bench masks every STATUS read to bits 3 to 0.
+The release record gives the lines.
+
+The rule that a new clip wins over a clear in the same cycle is played but
+not observed: a clear that loses to the clip and a clear that wins leave the
+flag set at the next clip either way, because ``extremes`` clips in every
+frame while it clears, and a read that could tell them apart would have to
+land in one exact cycle, which the generator cannot fix. ``equiv`` holds the
+gates to the RTL, where the event term is ORed after the clear.

@@ -189,6 +189,9 @@ proc tie_input {iterm} {
 # Connect the nearest free spare that can serve a function
 # The spare's output drives the given net. The target point defaults to the middle of the operands' drivers.
 proc spare_gate {function operands output {target ""}} {
+    if {[string match home:* $target]} {
+        set target $::home([string range $target 5 end])
+    }
     if {$target eq ""} {
         set target [centroid [lmap {name operand} $operands {driver_point $operand}]]
     }
@@ -233,7 +236,50 @@ proc spare_gate {function operands output {target ""}} {
     $spare setDoNotTouch 1
     note [format "%-7s %s (%s) drives %s, %.0f um from its target" $function [$spare getName] \
         [[$spare getMaster] getName] [$output getName] $distance]
+    if {$function ne "buf"} {
+        strengthen $spare $output
+    }
     return $spare
+}
+
+# Give a size-1 spare a strong buffer where its loads lie far away
+# A spare strong buffer within strong_reach_um of the gate takes every load of a net that reaches further
+# than strong_span_um, so that the size-1 gate drives a short stub.
+set strong_span_um 150.0
+set strong_reach_um 60.0
+proc strengthen {spare net} {
+    set point [middle $spare]
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set farthest [expr {max($farthest, [distance_um $point [middle [$iterm getInst]]])}]
+        }
+    }
+    if {$farthest <= $::strong_span_um} {
+        return
+    }
+    set best ""
+    foreach inst [dict get $::spare_pool buf] {
+        set distance [distance_um $point [middle $inst]]
+        if {[is_free $inst] && $distance <= $::strong_reach_um && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        return
+    }
+    set strong [new_net [$net getName]_strong]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $strong
+            $load setDoNotTouch $kept
+        }
+    }
+    spare_gate buf [list a $net] $strong $point
 }
 
 proc new_net {name} {
@@ -244,17 +290,19 @@ proc new_net {name} {
     return $created
 }
 
-# Carry a net towards a far point through spare strong buffers, one every carry_step_um
+# Carry a net towards a far point through spare strong buffers
+# The first buffer sits beside the driver, so that a size-1 gate or flop drives a short stub, and the
+# others follow along the line at most carry_step_um apart.
 proc carry {source target name} {
     set start [driver_point $source]
     set length [distance_um $start $target]
-    set stages [expr {int(ceil($length / $::carry_step_um)) - 1}]
+    set stages [expr {max(1, int(ceil($length / $::carry_step_um)))}]
     set net $source
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set fraction [expr {double($stage) / ($stages + 1)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
         set point [list [expr {round([lindex $start 0] + $fraction * ([lindex $target 0] - [lindex $start 0]))}] \
             [expr {round([lindex $start 1] + $fraction * ([lindex $target 1] - [lindex $start 1]))}]]
-        set next [new_net ${name}_$stage]
+        set next [new_net ${name}_[expr {$stage + 1}]]
         spare_gate buf [list a $net] $next $point
         set net $next
     }
@@ -312,24 +360,57 @@ proc clamp_of {channel} {
 }
 
 # Record the composite slack before the change
-set composite_points {}
 foreach channel {i q} {
-    set worst ""
     for {set bit 0} {$bit < 16} {incr bit} {
         set pin [get_pins "u_accumulator.composite_${channel}\\\[$bit\\\]\$_DFF_PN0_/D"]
         set slack [get_property [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] slack]
         note [format "before: composite_%s\[%d\] D setup slack %.3f ns at slow" $channel $bit $slack]
-        lappend composite_points [middle [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
     }
 }
 
+# Count the free spares by kind within 200 um of the accumulator's output logic
+# The region holds the composite registers and the gates that drive the two frame sums.
+set cells [lmap inst [$block getInsts] {expr {[string match u_accumulator.composite_* [$inst getName]] ? $inst : [continue]}}]
+foreach channel {i q} {
+    for {set bit 0} {$bit < 20} {incr bit} {
+        lappend cells [[driver [net "u_accumulator.frame_${channel}\[$bit\]"]] getInst]
+    }
+}
+set box ""
+foreach inst $cells {
+    set cell [$inst getBBox]
+    if {$box eq ""} {
+        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, [$cell xMin])}] [expr {min($y0, [$cell yMin])}] \
+        [expr {max($x1, [$cell xMax])}] [expr {max($y1, [$cell yMax])}]]
+}
+lassign $box x0 y0 x1 y1
+note [format "composite registers and frame sum gates within (%.0f %.0f) to (%.0f %.0f) um" [expr {$x0 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+foreach {kind master} $::env(SPARE_CLUSTER) {
+    set count 0
+    foreach inst [dict get $spare_pool $kind] {
+        lassign [middle $inst] x y
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+        if {[is_free $inst] && $dx + $dy <= 200 * $dbu} {
+            incr count
+        }
+    }
+    note [format "before: %-6s %-18s %d free within 200 um" $kind $master $count]
+}
+
 # Build the -32768 term of each channel
-# Bits 0 to 14 of the frame sum settle well ahead of the clamp, which follows the carry into bits 15 to 19,
-# so their zero test runs in parallel and the clamp joins it at the last gate. The term is
-# frame[19] AND (negative overflow OR bits 14 to 0 zero), which is the frame sum at or below -32768.
-# Gates are placed from the register back to the frame sum, one level of both channels at a time, so that
-# the late end of each tree takes the nearest spares. New loads go on the clamp nets ahead of their
-# fanout buffers, which are full.
+# The term is frame[19] AND (negative overflow OR bits 14 to 0 of the frame sum zero), the frame sum at or
+# below -32768. Bits 0 to 7 settle first (about 5.0 to 6.2 ns at slow on the release 1.2 layout) and
+# bits 8 to 14 with the clamp (6.1 to 7.0 ns), so the early bits get a zero test of their own, which
+# may sit farther away, and the late bits join it two gates ahead of the clamp:
+#   t = NOT((nonzero_a OR nonzero_b) AND in_range), negative_term = frame[19] AND t
+# Gates are placed from the register back to the frame sum, one level of both channels at a time, so
+# that the late end takes the nearest spares. New loads go on the clamp nets ahead of their fanout
+# buffers, which are full.
 proc root_net {net} {
     while 1 {
         set iterm [driver $net]
@@ -340,77 +421,103 @@ proc root_net {net} {
     }
 }
 
-set steps {}
+# Keep the late end of each channel's term beside its AOI, the channel's home
+proc place_home {channel args} {
+    set spare [spare_gate {*}$args]
+    set ::home($channel) [middle $spare]
+}
+
+# The channel whose bit-0 select lies nearer a free AOI goes first, so that each keeps its own cluster
+set order {}
 foreach channel {i q} {
     lassign [clamp_of $channel] select in_range not_positive
+    set clamp($channel) [list $select $in_range $not_positive]
+    lassign [nearest [lmap inst [dict get $spare_pool aoi21] {expr {[is_free $inst] ? $inst : [continue]}}] \
+        {*}[middle $select]] distance
+    lappend order [list $distance $channel]
+}
+set channels [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}]
+note "channels in the order $channels"
+
+set steps {}
+foreach channel $channels {
+    lassign $clamp($channel) select in_range not_positive
     set anchor [middle $select]
     set sign [net "u_accumulator.frame_${channel}\[19\]"]
     for {set bit 0} {$bit < 15} {incr bit} {
         set frame($bit) [net "u_accumulator.frame_${channel}\[$bit\]"]
     }
-    foreach name {negative_term nonzero low_nonzero low_zero middle_zero} {
+    foreach name {negative_term term nonzero_a nonzero_b early_zero low_zero late_zero_0 late_zero_1 late_zero_2} {
         set $name [new_net eco_${channel}_$name]
     }
-    for {set pair 0} {$pair < 7} {incr pair} {
+    for {set pair 0} {$pair < 4} {incr pair} {
         set pair_zero($pair) [new_net eco_${channel}_zero_$pair]
     }
-    foreach group {0 1 2} {
+    foreach group {0 1} {
         set quad_nonzero($group) [new_net eco_${channel}_nonzero_$group]
     }
-    set in_range_root [root_net $in_range]
 
     # Put an AOI in place of the bit-0 select: NOT((in_range AND frame[0]) OR negative_term)
     set bit_zero_output [output_net $select]
     retire $select
-    lappend steps 0 [list spare_gate aoi21 [list a $in_range b $frame(0) c $negative_term] $bit_zero_output $anchor]
+    lappend steps 0 [list place_home $channel aoi21 [list a $in_range b $frame(0) c $negative_term] $bit_zero_output $anchor]
 
-    # The sign's complement comes from an inverter that synthesis left on it, or from a spare
-    set sign_low ""
-    foreach iterm [$sign getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_inv_1"} {
-            set sign_low [output_net [$iterm getInst]]
-        }
-    }
-    if {$sign_low eq ""} {
-        set sign_low [new_net eco_${channel}_sign_low]
-        lappend steps 2 [list spare_gate inv [list a $sign] $sign_low]
-    }
+    # Late end: the sign selects the term, and the clamp joins the late and early zero tests
+    lappend steps 1 [list spare_gate and [list a $sign b $term] $negative_term home:$channel]
+    lappend steps 2 [list spare_gate oai21 [list a $nonzero_a b $nonzero_b c [root_net $in_range]] $term home:$channel]
+    lappend steps 3 [list spare_gate nand [list a $late_zero_0 b $late_zero_1] $nonzero_a home:$channel]
+    lappend steps 3 [list spare_gate nand [list a $late_zero_2 b $early_zero] $nonzero_b home:$channel]
+    lappend steps 4 [list spare_gate nor [list a $frame(9) b $frame(10)] $late_zero_0]
+    lappend steps 4 [list spare_gate nor [list a $frame(11) b $frame(12)] $late_zero_1]
+    lappend steps 4 [list spare_gate nor [list a $frame(13) b $frame(14)] $late_zero_2]
+    lappend steps 4 [list spare_gate andnot [list a $low_zero b $frame(8)] $early_zero home:$channel]
 
-    # negative_term = NOT((in_range AND nonzero) OR NOT frame[19])
-    lappend steps 1 [list spare_gate aoi21 [list a $in_range_root b $nonzero c $sign_low] $negative_term $anchor]
-    lappend steps 2 [list spare_gate or [list a $low_nonzero b $frame(14)] $nonzero $anchor]
-    lappend steps 3 [list spare_gate nand [list a $low_zero b $middle_zero] $low_nonzero $anchor]
-    lappend steps 4 [list spare_gate nor [list a $quad_nonzero(0) b $quad_nonzero(1)] $low_zero $anchor]
-    lappend steps 4 [list spare_gate andnot [list a $pair_zero(6) b $quad_nonzero(2)] $middle_zero $anchor]
-    foreach group {2 1 0} {
-        lappend steps 5 [list spare_gate nand [list a $pair_zero([expr {2 * $group}]) \
-            b $pair_zero([expr {2 * $group + 1}])] $quad_nonzero($group) $anchor]
+    # Early end: bits 0 to 7
+    set early_point [centroid [lmap bit {0 1 2 3 4 5 6 7} {driver_point $frame($bit)}]]
+    lappend steps 5 [list spare_gate nor [list a $quad_nonzero(0) b $quad_nonzero(1)] $low_zero $early_point]
+    foreach group {1 0} {
+        lappend steps 6 [list spare_gate nand [list a $pair_zero([expr {2 * $group}]) \
+            b $pair_zero([expr {2 * $group + 1}])] $quad_nonzero($group) $early_point]
     }
-    for {set pair 6} {$pair >= 0} {incr pair -1} {
-        lappend steps 6 [list spare_gate nor [list a $frame([expr {2 * $pair}]) b $frame([expr {2 * $pair + 1}])] \
+    for {set pair 3} {$pair >= 0} {incr pair -1} {
+        lappend steps 7 [list spare_gate nor [list a $frame([expr {2 * $pair}]) b $frame([expr {2 * $pair + 1}])] \
             $pair_zero($pair)]
     }
     set negative($channel) $negative_term
     set not_positive_root($channel) [root_net $not_positive]
 }
-for {set level 0} {$level <= 6} {incr level} {
-    foreach {step_level command} $steps {
-        if {$step_level == $level} {
-            {*}$command
+proc run_levels {first last} {
+    for {set level $first} {$level <= $last} {incr level} {
+        foreach {step_level command} $::steps {
+            if {$step_level == $level} {
+                {*}$command
+            }
         }
     }
 }
+run_levels 0 2
 
-# Collect the clip of the loaded composite
-# set_low = NOT(frame_last AND (negative_i OR negative_q OR positive_i OR positive_q))
-set set_anchor [centroid [list [driver_point $negative(i)] [driver_point $negative(q)]]]
-set either_negative [new_net eco_either_negative]
-set either_positive [new_net eco_either_positive]
-set set_low [new_net eco_saturation_set_low]
-set frame_last [carry [net u_accumulator.frame_last] $set_anchor eco_frame_last]
-spare_gate oai21 [list a $either_negative b $either_positive c $frame_last] $set_low $set_anchor
-spare_gate or [list a $negative(i) b $negative(q)] $either_negative $set_anchor
-spare_gate nand [list a $not_positive_root(i) b $not_positive_root(q)] $either_positive $set_anchor
+# Place the flag and the two gates that its -32768 terms pass
+# The flop takes the nearest free spare flop to the two terms, ahead of the rest of the zero tests.
+set flag [new_net u_control.output_saturated_flag]
+set term_point [centroid [list [driver_point $negative(i)] [driver_point $negative(q)]]]
+lassign [nearest [lmap inst [dict get $spare_pool flop] {expr {[is_free $inst] ? $inst : [continue]}}] {*}$term_point] \
+    distance flop
+note [format "flag flop %s, %.0f um from the middle of the -32768 terms" [$flop getName] [expr {$distance / double($dbu)}]]
+set flop_point [middle $flop]
+$flop setDoNotTouch 0
+set output [$flop findITerm Q]
+touch [$output getNet]
+$output disconnect
+$output connect $flag
+touch $flag
+foreach name {next negative_low rest_low framed positive held} {
+    set $name [new_net eco_saturation_$name]
+}
+spare_gate nand [list a $negative_low b $rest_low] $next $flop_point
+spare_gate oai21 [list a $negative(i) b $negative(q) c $framed] $negative_low $flop_point
+
+run_levels 3 7
 
 # Find the clear terms of the control registers
 # The sticky flags share NOT write_status, an input of the OAI that holds slot_error_flag beside the flag
@@ -501,35 +608,10 @@ if {$status_word eq "" || $not_group eq ""} {
 }
 note "read of bit 4: [$read_aoi getName] $select_pin select, $data_pin data, status word on [$status_word getName]"
 
-# Place the flag
-set next_state [new_net eco_saturation_next]
-set functional [new_net eco_saturation_functional]
-set flag [new_net u_control.output_saturated_flag]
-set flop_anchor [centroid $composite_points]
-lassign [nearest [lmap inst [dict get $spare_pool flop] {expr {[is_free $inst] ? $inst : [continue]}}] {*}$flop_anchor] \
-    distance flop
-note [format "flag flop %s, %.0f um from the middle of the composite registers" [$flop getName] [expr {$distance / double($dbu)}]]
-set flop_point [middle $flop]
-$flop setDoNotTouch 0
-set output [$flop findITerm Q]
-touch [$output getNet]
-$output disconnect
-$output connect $flag
-touch $flag
-
-# Carry the flag to the control registers and its clear term back
-# keep_low = NOT(flag AND NOT(write_status AND request_wdata[4])), and the flag's next state is
-# NOT(set_low AND keep_low), so a new clip wins over the clear.
-set read_point [middle $read_aoi]
-set flag_far [carry $flag $read_point eco_saturation_flag]
-set keep_low [new_net eco_saturation_keep_low]
-spare_gate oai21 [list a $write_status_low b $data_low c $flag_far] $keep_low
-set keep_far [carry $keep_low $flop_point eco_saturation_keep]
-spare_gate nand [list a $set_low b $keep_far] $functional $flop_point
-
 # Join the flop to a clock leaf, a reset net and a scan-enable net with room
-# Each takes the nearest net with at most seven loads, because the fanout limit of 8 holds on clocks too.
-# The clock leaf must come from clk without a clock gate, and the reset from the compute reset net.
+# Each takes the nearest net with room for its new pins, at most 8 loads after the change, because the
+# fanout limit of 8 holds on clocks too. The clock leaf must come from clk without a clock gate, and the
+# reset from the compute reset net.
 proc ungated_clk {net} {
     while 1 {
         set iterm [driver $net]
@@ -548,11 +630,11 @@ proc load_pins {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-proc nearest_net {point test} {
+proc nearest_net {point test room} {
     set best ""
     foreach candidate [$::block getNets] {
         set loads [load_pins $candidate]
-        if {[llength $loads] == 0 || [llength $loads] > 7 || ![{*}$test $candidate $loads]} {
+        if {[llength $loads] == 0 || [llength $loads] > 8 - $room || ![{*}$test $candidate $loads]} {
             continue
         }
         set distance [distance_um $point [centroid [lmap iterm $loads {middle [$iterm getInst]}]]]
@@ -595,16 +677,17 @@ proc is_scan_enable {net loads} {
 }
 
 set flop_nets {}
-foreach {pin test} {CLK is_clock_leaf RESET_B is_compute_reset} {
-    lassign [nearest_net $flop_point $test] distance chosen
+foreach {pin test room} {CLK is_clock_leaf 1 RESET_B is_compute_reset 1 SCE is_scan_enable 2} {
+    lassign [nearest_net $flop_point $test $room] distance chosen
     if {$chosen eq ""} {
-        utl::error FLW 94 "no net with room for the flag flop's $pin"
+        utl::error FLW 94 "no net with room for the flag's $pin"
     }
-    note [format "flag flop %s on %s with %d loads, %.0f um away" $pin [$chosen getName] \
+    note [format "flag %s on %s with %d loads, %.0f um away" $pin [$chosen getName] \
         [llength [load_pins $chosen]] $distance]
     dict set flop_nets $pin $chosen
 }
 set clock_leaf [dict get $flop_nets CLK]
+set scan_enable [dict get $flop_nets SCE]
 foreach iterm [load_pins $clock_leaf] {
     set name [[$iterm getInst] getName]
     set pin [get_pins $name/CLK]
@@ -614,7 +697,7 @@ foreach iterm [load_pins $clock_leaf] {
 }
 
 # Stitch the flag into the shortest chain, between the two neighbouring flops whose link it lengthens least
-# The flop has no scan input, so a spare mux in front of D takes the chain in shift mode.
+# The flop has no scan input, so a spare mux ahead of its D takes the chain while scan_en is high.
 set chains {}
 set file [open $::env(SCAN_CHAINS_IN)]
 foreach line [split [read $file] "\n"] {
@@ -657,20 +740,32 @@ set scan_input [$after findITerm SCD]
 set chain_net [$scan_input getNet]
 note [format "flag flop joins chain %d after position %d, before %s, %.0f um more wire" $scan_chain $scan_position \
     $after_name $cost]
-lassign [nearest_net $flop_point is_scan_enable] distance scan_enable
-if {$scan_enable eq ""} {
-    utl::error FLW 95 "no scan-enable net with room for the flag's scan mux"
-}
-note [format "flag scan mux select on %s with %d loads, %.0f um away" [$scan_enable getName] \
-    [llength [load_pins $scan_enable]] $distance]
-spare_gate mux [list s $scan_enable a $functional b $chain_net] $next_state $flop_point
 touch $chain_net
 $scan_input disconnect
 $scan_input connect $flag
 
+# Carry the flag to the control registers and its clear term back
+# keep = flag AND NOT(write_status AND request_wdata[4]) is formed beside the control registers.
+set read_point [middle $read_aoi]
+set flag_far [carry $flag $read_point eco_saturation_flag]
+set keep_low [new_net eco_saturation_keep_low]
+set keep [new_net eco_saturation_keep]
+spare_gate oai21 [list a $write_status_low b $data_low c $flag_far] $keep_low
+spare_gate inv [list a $keep_low] $keep
+set keep_far [carry $keep $flop_point eco_saturation_keep]
+set frame_last [carry [net u_accumulator.frame_last] $flop_point eco_frame_last]
+
+# Form the rest of the next state
+# D = NAND(NOT(framed AND (negative_i OR negative_q)), NOT((framed AND positive) OR held)), where framed is
+# frame_last with scan_en low and held is the kept flag, or the chain while scan_en is high. The -32768
+# terms, which settle last, pass two gates, and a new clip wins over the clear.
+spare_gate aoi21 [list a $framed b $positive c $held] $rest_low $flop_point
+spare_gate andnot [list a $frame_last b $scan_enable] $framed $flop_point
+spare_gate mux [list s $scan_enable a $keep_far b $chain_net] $held $flop_point
+spare_gate nand [list a $not_positive_root(i) b $not_positive_root(q)] $positive
+
 # Connect the flop
-$flop setDoNotTouch 0
-foreach {pin connection} [list D $next_state CLK $clock_leaf RESET_B [dict get $flop_nets RESET_B]] {
+foreach {pin connection} [list D $next CLK $clock_leaf RESET_B [dict get $flop_nets RESET_B]] {
     set iterm [$flop findITerm $pin]
     touch [$iterm getNet]
     $iterm disconnect
