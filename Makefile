@@ -105,9 +105,7 @@ ifneq ($(filter $(BUILD_DIR),$(ECO_DIR) $(SATURATION_DIR)),)
 $(BUILD_DIR)/eco.odb: $(BASE_DIR)/final/final.odb $(BASE_DIR)/views/$(DESIGN)_slow.spef $(ECO_SCRIPTS) $(ECO_CHANGE) \
 		$(ECO_INPUTS) $(ECO_CHANGE_LIST) $(STAGE_DEPS)
 	$(call timed,metal-eco,flow/metal_eco.sh 2>&1 | tee $(LOGS)/metal_eco.log)
-	@diff -u $(ECO_CHANGE_LIST) $(BUILD_DIR)/reports/change_list.txt \
-		|| { echo "metal-eco: FAIL the change list differs from $(ECO_CHANGE_LIST)"; exit 1; }
-	@echo "metal-eco: the change list equals $(ECO_CHANGE_LIST)"
+	$(MAKE) --no-print-directory check-change-list
 else
 # ECO on the routed database, after listing the hold misses of scan shift in a session of their own,
 # and the hold misses left on its routed wires padded in another
@@ -119,8 +117,14 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_hold.sh flow/
 	$(call timed,eco-hold,flow/eco_hold.sh 2>&1 | tee $(LOGS)/eco_hold.log)
 endif
 
-# Take a new change list after a change of eco/ or of the database it starts from
-.PHONY: change-list
+# Compare the change list that the ECO stage wrote with the committed one, or take a new one after a
+# change of eco/ or of the database that the stage starts from
+.PHONY: change-list check-change-list
+check-change-list:
+	@diff -u $(ECO_CHANGE_LIST) $(BUILD_DIR)/reports/change_list.txt \
+		|| { echo "metal-eco: FAIL the change list differs from $(ECO_CHANGE_LIST)"; exit 1; }
+	@echo "metal-eco: PASS the change list equals $(ECO_CHANGE_LIST)"
+
 change-list:
 	cp $(BUILD_DIR)/reports/change_list.txt $(ECO_CHANGE_LIST)
 

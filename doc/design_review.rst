@@ -192,10 +192,13 @@ release 1.1 run (*Release 1.1 run*).
        test of 14 two-input spares per channel beside the carry, joined with
        the existing clamp net at the last gate; each gate takes the nearest
        free spare that can serve its function, placed from the register back
-       so that the late end of the tree gets the nearest spares
+       so that the late end of the tree gets the nearest spares; the finding
+       held: after three attempts the bit-0 registers still miss setup by
+       1.313 ns (I) and 0.517 ns (Q), because 25 logic spares lie within
+       200 um against about 40 gates, and the miss stays open
      - the composite endpoints' slack before and after in the release
-       record of release 1.3, and the sign-off slack of the release 1.3
-       layout
+       record of release 1.3 (its development run), and the sign-off slack
+       of the release 1.3 layout, which fails
    * - DR-20
      - the flag flop's clock pin joins a clock leaf that already has 8
        sinks, and the sign-off holds the fanout limit of 8 on clocks too, so

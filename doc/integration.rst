@@ -19,8 +19,12 @@ names that run.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 changes what the block sends and reports, and nothing that you
-place, power or route to:
+Release 1.3 is not signed off. Its layout misses setup at the slow corner at
+the composite bit-0 registers (-1.313 ns on ``composite_i[0]`` in its
+development run, *Release 1.3 development run*), so integrate release 1.2,
+whose views are in ``views/release_1_2/``, until it is. Release 1.3 changes
+what the block sends and reports, and nothing that you place, power or route
+to:
 
 * Composite I and Q saturate symmetrically to -32767 to 32767. A frame sum of
   -32768 or below now gives 0x8001, where earlier releases gave 0x8000, so
@@ -41,11 +45,12 @@ LEF abstract stay as in release 1.2, and ``make check-floorplan`` still
 holds the built abstract to release 1.0. The GDS differs from release 1.2 in
 metal and vias alone. The timing models are new, because the change puts
 logic in front of the composite registers and reroutes nets, so take the new
-``sailingship_ce_slow.lib`` and ``sailingship_ce_fast.lib`` from ``views/``.
-The abstract and models of release 1.2 are kept in ``views/release_1_2/``
-for the sign-off of that layout. The new flag flop joins scan chain 7 (see
-Test). The slack, clock and power figures of the release 1.3 layout come
-from its release run.
+``sailingship_ce_slow.lib`` and ``sailingship_ce_fast.lib`` from ``views/``
+once release 1.3 is signed off. The abstract and models of release 1.2 are
+kept in ``views/release_1_2/`` for the sign-off of that layout. The new flag
+flop joins scan chain 7 (see Test). The slack, clock and power figures of the
+release 1.3 layout come from its development run until its release run is
+made.
 
 Changes in release 1.2
 ----------------------

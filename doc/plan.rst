@@ -746,29 +746,42 @@ sums that now give 0x8001 are those of the term::
 
     negative = frame[19] AND (negative overflow OR frame[14:0] == 0)
 
-The zero test of bits 14 to 0 takes 14 two-input spare gates per channel:
-seven NORs of bit pairs, three NANDs of pairs of those, a NOR and an
-AND-NOT that join them into bits 0 to 7 and 8 to 13, a NAND of the two, and
-an OR with bit 14. These bits settle well before the clamp nets, which
-follow the carry into bits 15 to 19, so the test runs beside the carry, and
-the existing clamp net ``in_range`` joins it only at the last gate, an AOI21
-that also takes the complement of the sign. An AOI21 spare then replaces the
-bit-0 select NAND of each register and gives ``NOT((in_range AND frame[0])
-OR negative)``, so bit 0 is forced to 1. The NAND is retired with its inputs
-tied and stays as a spare. New loads go on the clamp nets ahead of their
-fanout buffers, which are full.
+The zero test of bits 14 to 0 takes 14 two-input spare gates per channel.
+On the release 1.2 layout bits 0 to 7 settle at slow between 4.9 and 6.2 ns,
+bits 8 to 14 and the sign between 5.8 and 6.8 ns, and the clamp nets at about
+7.0 ns. Bits 0 to 7 therefore get a zero test of their own (four NORs of bit
+pairs, two NANDs and a NOR), and bit 8 joins it through an AND-NOT. Bits 9
+to 14 go through three NORs of pairs, and two NANDs join the pairs and the
+early test. The clamp joins at the next gate, an OAI21::
 
-The flag's set term is ``frame_last AND (negative_i OR negative_q OR either
-positive clamp)``, one OAI21 fed by an OR of the two negative terms and a
-NAND of the two ``not_positive`` nets. Its clear term is ``NOT(flag AND
-NOT(write_status AND wdata[4]))``, an OAI21 on the complement of
-``write_status`` that the ``slot_error`` flag already uses and on the
-existing inverter of ``request_wdata[4]``. A NAND of the two gives the next
-state, so a clip in the same cycle wins over the clear. In the status read,
-the AOI22 in front of ``request_rdata[4]`` took bit 4 of words 0, 2 and 3
-under a NOR3 select that left the status word out. A spare NOR2 takes that
-select without its status-word term, and a spare mux2 puts the flag on the
-AOI22's data input when the status word is read.
+    term     = NOT((nonzero_9_12 OR nonzero_13_14_0_8) AND in_range)
+    negative = frame[19] AND term
+
+where the AND is a mux2 whose data input takes the term, since the sign
+settles first. An AOI21 spare then replaces the bit-0 select NAND of each
+register and gives ``NOT((in_range AND frame[0]) OR negative)``, so bit 0 is
+forced to 1. The NAND is retired with its inputs tied and stays as a spare.
+New loads go on the clamp nets ahead of their fanout buffers, which are
+full.
+
+The flag's next state is formed so that the two -32768 terms, which settle
+last, pass two gates:
+
+.. code-block:: text
+
+   framed   = frame_last AND NOT scan_en
+   held     = scan_en ? chain : keep
+   D        = NAND(OAI21(negative_i, negative_q, framed),
+                   AOI21(framed, positive_i OR positive_q, held))
+
+``keep`` is ``flag AND NOT(write_status AND wdata[4])``, formed beside the
+control registers from the complement of ``write_status`` that the
+``slot_error`` flag already uses and the existing inverter of
+``request_wdata[4]``, so a clip in the same cycle wins over the clear. In
+the status read, the AOI22 in front of ``request_rdata[4]`` took bit 4 of
+words 0, 2 and 3 under a NOR3 select that left the status word out. A spare
+NOR2 takes that select without its status-word term, and a spare mux2 puts
+the flag on the AOI22's data input when the status word is read.
 
 Each gate takes the nearest free spare that can serve its function:
 
@@ -790,15 +803,23 @@ Each gate takes the nearest free spare that can serve its function:
      - ``inv`` or ``xnor2`` with B low, ``buf``
 
 The gates are placed from the register back to the frame sum, one level of
-both channels at a time, so that the late end of each tree takes the
-nearest spares and the pair NORs, whose inputs settle first, reach furthest.
+both channels at a time, starting with the channel whose bit-0 select lies
+nearer a free AOI21. The last four gates of each channel's term target that
+AOI21, so that they share its cluster, and the early zero test reaches
+furthest. A size-1 spare that drives a net longer than 150 um gets the free
+``buf_8`` within 60 um of it, where there is one. Spares that the router
+could not reach without a violation against a clock wire, or between two
+touched nets, are named by the route step and left out when the stage
+applies the change again; ``eco/saturation.blocked`` lists the two that
+were found.
 
 Flag flop and scan
 ~~~~~~~~~~~~~~~~~~
 
-The flag is the free spare ``sg13g2_dfrbpq_1`` nearest the middle of the
-composite registers, in the accumulator's column, so that the set term stays
-short and only the flag and its clear term travel to the control registers.
+The flag is the free spare ``sg13g2_dfrbpq_1`` nearest the two -32768
+terms, in the accumulator's column, placed before the rest of the zero tests
+with the NAND2 and OAI21 that its terms pass, so that only the flag and its
+clear term travel to the control registers.
 Its clock is the nearest leaf that comes from ``clk`` through buffers and
 inverters alone, with no clock gate, its reset the nearest net of the compute
 reset, and its scan mux select the nearest net of ``scan_en``. Each of the
@@ -808,18 +829,20 @@ arrival at slow and the hold slack at fast of every sink of the chosen leaf,
 and ``make clock-sinks`` writes both for every sink of every rerouted clock
 net, on the release 1.2 layout and on the release 1.3 layout.
 
-The spare flop has no scan input, so a spare mux2 in front of its D takes
-the chain while ``scan_en`` is high. It is stitched into scan chain 7, one of
+The spare flop has no scan input, so a spare mux2 ahead of its D (the
+``held`` term above) takes the chain while ``scan_en`` is high, when
+``framed`` is low. It is stitched into scan chain 7, one of
 the shortest chains at 665 flops, between the two neighbouring ``clk`` flops
 whose link it lengthens least, and the scan input of the next flop moves to
 the flag's output. The stage writes the chain report with the flag in its
 place, and ``check-scan`` shifts through it.
 
 The flag and its clear term run between the accumulator's column and the
-control registers, about 1,700 um apart, and ``frame_last`` runs
-to the set gate where that is far. Each of these nets is carried through
-spare ``sg13g2_buf_8`` placed along the line at most 450 um apart, since the
-size-1 spare gates and the flop would be slow on such a wire.
+control registers, about 1,900 um apart, and ``frame_last`` runs about
+1,000 um to the flag. Each of these nets is carried through spare
+``sg13g2_buf_8``, the first beside its driver and the others along the line
+at most 450 um apart, since the size-1 spare gates and the flops would be
+slow on such a wire.
 
 ``check-spares`` holds the 150 um limit to the clusters as placed, used
 cells included, because a metal-only change cannot move a cluster and takes
@@ -828,8 +851,8 @@ cluster with every kind still free, which shows how far the next change may
 have to reach. A used spare flop may sit on a chain, and only free ones must
 stay off.
 
-The release record gives the slack of the composite endpoints before and
-after the change, the spares used with their distances, the rerouted nets
+The development record of release 1.3 gives the slack of the composite
+endpoints before and after the change, the three attempts, the spares used with their distances, the rerouted nets
 and the clock sinks. The configuration's own planted faults drop the -32768
 term of ``composite_q`` and let the set term ignore ``frame_last``, which
 equivalence must find, and leave the clear term open, which the gate-level

@@ -92,13 +92,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
 
-    # Count spare flops apart, because their clocks stay tied low until a metal change uses them
-    if {[string match spare_*_flop [get_full_name $cell]]} {
+    # Count free spare flops apart, because their clocks stay tied low until a metal change uses them
+    # A spare flop that a change has clocked is a functional flop like any other.
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set tied [expr {$net eq "NULL" || [regexp {^spare_\d+_low\d+$} [$net getName]]}]
+    if {[string match spare_*_flop [get_full_name $cell]] && $tied} {
         incr spare_flops
         continue
     }
     incr flops
-    set net [[sta::sta_to_db_pin $pin] getNet]
     set source [expr {$net eq "NULL" ? "unconnected" : [clock_source $net]}]
     if {$source eq "gate"} {
         incr gated
@@ -120,7 +122,7 @@ foreach inst [$block getInsts] {
 # Report
 set share [expr {100.0 * $gated / $flops}]
 puts "check_gating: $gate_count clock gates, $flops flops, $gated behind a gate"
-puts "check_gating: $spare_flops spare flops (spare_*_flop), left out of the flop count and the share"
+puts "check_gating: $spare_flops free spare flops (spare_*_flop), left out of the flop count and the share"
 puts "check_gating: flops without a gate, by clock source and unit"
 dict for {key count} $ungated {
     puts [format "  %6d  %s" $count $key]

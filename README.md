@@ -22,26 +22,35 @@ base, `sailingship_ce` (32 checks passed, 14 of 14 planted faults caught,
 `sailingship_ce-eco` (33 checks passed, `levels` not applicable); every own
 check passed on both layouts, and the target ended with status 0 after
 3 hours 52 minutes. `runs/release_1_2.rst` records the run and the earlier
-runs of this release. Releases 1.0 and 1.1 stay buildable from their
-commits.
+runs of this release. Its hand-off models are kept in `views/release_1_2/`.
 
-Release 1.2 adds to release 1.1, with the same function, outline, pins and
-supply straps:
-- 61 spare clusters of 1,037 cells in the base (1.91% of the standard-cell
-  area, every cell within 144.00 um of one), recorded instance by instance in
-  `views/` and compared with every rebuild (`make check-base`);
-- a metal-only ECO stage (`make metal-eco`, change in `eco/`) with its own
-  sign-off configuration: three spare `sg13g2_buf_8` take the fanout of the
-  base's worst setup path, setup +0.196 to +0.309 ns, 0 cells added, moved or
-  removed, 11 nets rerouted, every other net's wiring equal to the base's;
-- the `running` bench run, in which lanes stop and start under a running
-  stream, and the gain-file read-port hold that it called for;
-- a last hold step on the routed block, which took fast hold from +0.006 to
-  +0.046 ns without moving the clock tree.
+**Release 1.3, status: not signed off.** Release 1.3 changes the function in
+metal alone, on the release 1.2 layout: the composite I and Q saturate
+symmetrically to -32767..+32767 (0x8001..0x7FFF, where releases 1.0 to 1.2
+gave 0x8000 for -32768 and below), and the sticky bit `STATUS[4]`
+`output_saturated` is set when a loaded composite clips, cleared by writing 1
+and by the compute reset (reserved and 0 in earlier releases). The change,
+its patches, its own sign-off configuration `sailingship_ce-eco-saturation`
+and the three-layout `make signoff` are in place, and the development build
+of commit `57221c7`'s flow passes every check of that configuration that has
+finished except setup: after three different attempts at the gate-level
+change, the composite bit-0 registers miss setup at slow by 1.313 ns (I) and
+0.517 ns (Q). The zero test that tells -32768 from -32767 takes about 40
+two-input spares with the flag, while the five spare clusters within 200 um of
+the accumulator hold 25, so the change reaches clusters 300 to 550 um away
+with size-1 spares. `runs/release_1_3.rst` records the attempts, the change
+list, the evidence runs and the figures. The release run from a clean
+checkout has not been made.
 
-Open: nothing in this release. `signoff/pending` is empty. Written-down
-weaknesses are listed in `doc/verification.rst`, `doc/design_review.rst` and
-`doc/plan.rst`.
+Open:
+- release 1.3 setup at slow, `composite_i[0]` -1.313 ns (listed in
+  `signoff/pending`), and with it the release run of 1.3;
+- the rule that a new clip wins over a clear in the same cycle is played by
+  the patched bench but cannot be observed by it; `equiv` holds the gates to
+  the RTL there (`doc/verification.rst`).
+
+Written-down weaknesses are listed in `doc/verification.rst`,
+`doc/design_review.rst` and `doc/plan.rst`.
 
 ## Releases
 
@@ -50,6 +59,7 @@ weaknesses are listed in `doc/verification.rst`, `doc/design_review.rst` and
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
 | 1.2 | `ca260a3` | SIGNOFF PASS for the base (32 checks) and for the ECO layout (33 checks), every own check passing on both | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
+| 1.3 | not released (development build of `57221c7`) | setup missed on the release 1.3 layout, see `runs/release_1_3.rst` | setup -1.313 ns at `composite_i[0]`, hold +0.047 ns, `clk` 2.250 ns and 0.400 ns, gating 98.39%, 74 spares used, 177 nets rerouted, abstract unchanged |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
@@ -57,15 +67,20 @@ region clock gates that stop the tree below them while the lanes, the gain
 rows, the fading update or the settings writes are idle
 (`runs/power_recovery.rst`). To rebuild an earlier release, check out its commit
 in a clean clone and run `make signoff` there: `git checkout 1490558 && make
-signoff` for release 1.0 and `git checkout 78c2c9a && make signoff` for
-release 1.1. Both build into `build/sailingship_ce`; release 1.2 adds the ECO
-layout in `build/sailingship_ce-eco`.
+signoff` for release 1.0, `git checkout 78c2c9a && make signoff` for
+release 1.1 and `git checkout ca260a3 && make signoff` for release 1.2. All
+build the base into `build/sailingship_ce`; release 1.2 adds the ECO layout
+in `build/sailingship_ce-eco`, and the current `make signoff` adds release
+1.3's layout in `build/sailingship_ce-eco-saturation`, built from release
+1.2's.
 
 ## Targets and results
 
 The figures below come from the release 1.2 run on commit `ca260a3`: the
 base layout, and the ECO layout where the row names it. `runs/release_1_2.rst`
-records the run, and `runs/release_1_1.rst` the figures of release 1.1.
+records the run, and `runs/release_1_1.rst` the figures of release 1.1. The
+release 1.3 development build's figures, which are not signed off, are in
+`runs/release_1_3.rst`.
 
 | target | specification (release target) | measured | source |
 |---|---|---|---|
@@ -100,10 +115,13 @@ load at the typical corner.
 
 `make views` writes the GDS, the LEF abstract, the final netlist, SPEF at the
 slow, typical and fast corners, Liberty timing models at the slow and fast
-corners, and the SDC of both modes. The abstract and the two models of the
-ECO layout, which is the hand-off of release 1.2, are committed in `views/`,
-the base layout's own models in `views/base/`, and each sign-off
-configuration proves its layout's views equal to the committed ones. `doc/integration.rst` is the guide for chip integration.
+corners, and the SDC of both modes. `views/` holds the abstract and the two
+models of the release 1.3 layout, which is not signed off; the signed-off
+hand-off of release 1.2 is in `views/release_1_2/` (the abstract of both is
+the same), the base layout's own models are in `views/base/`, and each
+sign-off configuration proves its layout's views equal to the committed
+ones. Until release 1.3 is signed off, integrate release 1.2.
+`doc/integration.rst` is the guide for chip integration.
 
 ## Building
 
@@ -120,9 +138,12 @@ and the region gate check (no region clock gate shuts while a gate, RAM
 enable or pipeline flag behind it is active).
 `make signoff` rebuilds every stage of the base from a clean build folder to
 GDS and the hand-off views (about 80 minutes at eight threads), builds the
-metal-only ECO from it (a few minutes), and then runs both sign-off
-configurations whole and the project's own checks on both layouts, four
-jobs side by side on four threads each. The planted faults and the power
+metal-only ECO of release 1.2 from it (a few minutes) and release 1.3's from
+that (synthesis of the patched RTL, about 45 minutes of ECO routing), and
+then runs the three sign-off configurations whole and the project's own
+checks on the three layouts, four jobs side by side on four threads each.
+Each ECO stage fails when its change list differs from the committed one in
+`eco/`. The planted faults and the power
 check's gate-level bench take most of that part, so the target takes about
 four hours. `--release` is given unless `signoff/pending` holds a row of a
 sign-off configuration.
@@ -132,9 +153,13 @@ gives each SRAM's power and accesses.
 `make cases` writes the bench's run files again from the reference model
 (`python3 tests/cases/generate_running.py` writes the `running` run).
 `make metal-eco` builds the metal-only ECO from the base into
-`build/sailingship_ce-eco`, and `make check-spares`, `make check-base` and
-`make check-eco-wiring` check the spares, the base against its record and the
-ECO's untouched wiring.
+`build/sailingship_ce-eco`, `make metal-eco-saturation` release 1.3's from it
+into `build/sailingship_ce-eco-saturation` (with the patched sources of
+`eco/saturation/`, `make saturation-source`), and `make check-spares`,
+`make check-base` and `make check-eco-wiring BUILD_DIR=...` check the spares,
+the base against its record and an ECO's untouched wiring. CI also runs the
+lock, design, bench, coverage and mutant checks of release 1.3's
+configuration on its patched sources (`make bench-saturation`).
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose verdict is the block's sign-off), OpenROAD and OpenSTA, Yosys with
@@ -154,7 +179,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `flow/` | the Tcl flow by stage, and the block's settings |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `views/` | the committed LEF abstract and timing models of the release (ECO layout), the base's models in `base/`, and the base instance record |
-| `eco/` | the change of the release's metal-only ECO |
+| `views/` | the committed LEF abstract and timing models of the release 1.3 layout, release 1.2's in `release_1_2/`, the base's models in `base/`, and the base instance record |
+| `eco/` | the changes of the metal-only ECOs, their committed change lists, and release 1.3's patches in `saturation/` |
 | `doc/` | specification, interface, integration guide, verification and design review |
 | `runs/` | run table and run records |
