@@ -855,5 +855,5 @@ The development record of release 1.3 gives the slack of the composite
 endpoints before and after the change, the three attempts, the spares used with their distances, the rerouted nets
 and the clock sinks. The configuration's own planted faults drop the -32768
 term of ``composite_q`` and let the set term ignore ``frame_last``, which
-equivalence must find, and leave the clear term open, which the gate-level
-bench must find.
+equivalence must find, and leave the kept flag, which carries the clear
+term, open, which the gate-level bench must find.

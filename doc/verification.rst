@@ -768,10 +768,11 @@ planted faults act on the ECO's final database (``tests/faults/saturation_fault.
      - the -32768 term of ``composite_q`` bit 0 tied low at its AOI
      - ``equiv``
    * - ``saturation_clear_open``
-     - the clear side of the flag's next-state gate left open
-     - ``gatesim`` (patched bench on the netlist)
+     - the kept flag, which carries the clear term from the control
+       registers, left open at the mux that forms the held term
+     - ``gatesim`` (patched bench on the final netlist, ``extremes``)
    * - ``saturation_set_unframed``
-     - the set term's ``frame_last`` input held high
+     - the ``frame_last`` input of the framed term held high
      - ``equiv``
 
 The own checks that simulate (``check-power``, ``check-reset-x``,

@@ -1,6 +1,7 @@
 # Spare cluster picture
 
 import os
+import re
 import struct
 import zlib
 
@@ -49,10 +50,24 @@ for inst in block.getInsts():
         logic.append(inst)
 for inst in logic:
     paint(inst.getBBox(), b"\xb8\xc8\xe0")
+# A spare that a change has taken drives a net or has an input off the spare tie nets
+def used(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getSigType() not in ("SIGNAL", "CLOCK") or net is None:
+            continue
+        if iterm.isOutputSignal() and not inst.getMaster().getName().startswith("sg13g2_tie"):
+            return True
+        if iterm.isInputSignal() and not re.match(r"spare_\d+_low\d+$", net.getName()):
+            return True
+    return False
+
+
+taken = [inst for inst in spares if used(inst)]
 for inst in spares:
     box = inst.getBBox()
     grown = odb.Rect(box.xMin() - int(scale), box.yMin() - int(scale), box.xMax() + int(scale), box.yMax() + int(scale))
-    paint(grown, b"\xd0\x10\x10")
+    paint(grown, b"\x10\x70\x10" if inst in taken else b"\xd0\x10\x10")
 
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
@@ -65,4 +80,4 @@ with open(picture, "wb") as file:
     file.write(b"\x89PNG\r\n\x1a\n")
     for kind, data in chunks:
         file.write(struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
-print(f"spare_image: wrote {picture} from {database}, {len(spares)} spare cells in red")
+print(f"spare_image: wrote {picture} from {database}, {len(spares) - len(taken)} free spare cells in red, {len(taken)} used ones in green")

@@ -59,20 +59,21 @@ Attempts
    * - attempt
      - change
      - result at slow
-   * - 1
+   * - 1 (``83250da``)
      - one zero tree of 15 bits a channel, placed from the register back;
        the flag's set term four gates after the -32768 terms; carried nets
        buffered at even steps
      - setup -7.953 ns (flag D), ``composite_q[0]`` -6.035 ns,
        ``composite_i[0]`` -2.544 ns, the flag's crossing path -0.27 ns
        against its maximum delay; ``equiv`` and ``gatesim`` (24 of 24) pass
-   * - 2
+   * - 2 (a change script between ``adc8d05`` and ``57221c7`` that was not
+       committed)
      - bits 0 to 7 in a zero test of their own, joined with bits 8 to 14 two
        gates ahead of the clamp; the -32768 terms two gates from the flag's D;
        the carried nets' first buffer beside their driver
      - setup -3.586 ns (``composite_q[0]``), ``composite_i[0]`` -3.306 ns,
        flag D -2.697 ns; every other check that ran passed
-   * - 3
+   * - 3 (``57221c7``)
      - the channel whose bit-0 select lies nearer a free AOI first, the last
        four gates of each channel beside its AOI, and a spare ``buf_8``
        beside every size-1 spare that drives over 150 um
@@ -143,6 +144,110 @@ before ``u_accumulator.accumulator_q[4]``, and the chain has 666 flops.
    u_accumulator.first_delay[3] 2.118 1.121  2.128    1.120
    u_accumulator.composite_valid 2.121 1.359 2.130    1.355
 
+Sign-off run
+------------
+
+``signoff run signoff/sailingship_ce-eco-saturation.toml --record`` on the
+attempt 3 layout gave SIGNOFF FAIL with 29 checks passed and ``levels`` not
+applicable. ``slack`` and ``goals`` failed on the setup miss:
+
+.. code-block:: text
+
+   FAIL  slack  fail setup/func/slow_1p08V_125C: -1.3135 ns (at least 0),
+                u_accumulator.frame_last$_DFF_PN0_/Q to u_accumulator.composite_i[0]$_DFF_PN0_/D;
+                3 of 11090 endpoints miss, by 2.55 ns in all
+   FAIL  goals  fail setup_slack_func_slow_1p08V_125C_ns: -1.3135 (at least 0.1)
+
+``faults`` failed too, because the fault script still named two nets of
+attempt 1's change. With the names of attempt 3, ``--only faults`` caught all
+three: ``saturation_q_term_dropped`` and ``saturation_set_unframed`` by
+``equiv`` (the next state of ``composite_q[0]`` and of
+``output_saturated_flag`` differ from the patched synthesis), and
+``saturation_clear_open`` by ``gatesim`` (``extremes`` on the final netlist:
+"bus line 690 (R 404 0 13): read 00000018, expected 00000000 under mask
+00000013"). Every other check passed, among them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - figure
+   * - ``equiv``
+     - 5,331 of 5,331 registers' next states, 67 of 67 outputs, 1,556 macro
+       inputs equal to the synthesis of the patched RTL
+   * - ``frozen``
+     - ``base_layers``, ``pins`` and ``outline`` unchanged against the
+       release 1.2 layout; 0 cells added, removed, moved or resized, 174 nets
+       rerouted
+   * - ``bench``, ``gatesim``
+     - 16 of 16 and 24 of 24 (patched bench on the patched RTL, synthesis and
+       final netlist)
+   * - ``coverage``, ``mutants``
+     - 99.737% of lines, 99.484% of branches; 29 of 30 and 20 of 20 mutants
+   * - ``electrical``, ``antenna``, ``drc``, ``lvs``
+     - pass; worst slew 0.513 ns of 0.595 ns, worst capacitance 283.9 fF of
+       300 fF, worst fanout 4 of 8
+   * - hold, ``shift`` setup
+     - +0.047 ns at fast in ``func``; +17.655 ns in ``shift`` at slow
+   * - ``power``, ``ir``
+     - 25.76 mW on the workload at typical; 0.061% (0.734 mV) static drop
+   * - ``rebuilt``
+     - the committed abstract and models in ``views/`` equal the built ones
+
+``make own-checks-saturation`` passed every check on the same layout:
+
+.. code-block:: text
+
+   PASS clock clk: insertion delay 2.250 ns (limit 2.7), skew 0.400 ns (limit 0.6) at slow
+   PASS clock hclk: insertion delay 2.264 ns (limit 2.7), skew 0.153 ns (limit 0.6) at slow
+   scan_shift: 0 errors in eight chains of 665 to 666 flops (5,327 flops with the flag)
+   PASS gating: 98.39% of flops behind clock gates (5,241 of 5,327, the flag counted)
+   PASS spares distance: worst distance 144.00 um from FILLER_123_5167 to a complete cluster
+   check_spares: 77 of 793 spare cells used (release 1.2's three and this change's 74),
+                 33 of 61 clusters with every kind free
+   eco_wiring: PASS untouched nets keep the base's wiring (the release 1.2 layout)
+   PASS reset_x, operand_hold idle, partial and running, region_gates idle, partial,
+        workload and running (patched RTL, bench and cases)
+
+Power of release 1.2 and of the release 1.3 candidate, from ``check-power``
+on each final netlist with its parasitics at slow, and from the sign-off's
+``power`` at typical:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2
+     - release 1.3 candidate
+     - target
+   * - idle standard cells, share of full load
+     - 7.52%
+     - 7.55%
+     - at most 10%
+   * - partial load standard cells
+     - 29.96%
+     - 30.10%
+     - at most 31%
+   * - partial load with the SRAMs
+     - 17.20%
+     - 17.28%
+     - at most 40%
+   * - full load standard cells at slow
+     - 22.798 mW
+     - 22.889 mW
+     - at most 23.23 mW
+   * - workload at typical
+     - 25.69 mW
+     - 25.76 mW
+     - at most 31.5 mW
+
+``runs/release_1_3_spares.png`` draws the spare clusters of the candidate,
+free cells in red and used ones in green. The layout picture of the README
+(``runs/final_layout.png``) shows the cells without the metal, so it is the
+same for this metal-only change.
+
 Evidence
 --------
 
@@ -166,16 +271,14 @@ Evidence
        5660: expected 9f09 8001, seen 9f09 8000"; ``ahb`` "sample 1552,
        cycle 7241: expected 8001 7fff, seen 8000 7fff"; ``resets`` "sample
        6651, cycle 17502: expected 8001 7fff, seen 8000 7fff"
-   * - locked bench on release 1.3's netlists (attempt 1's layout, whose
-       logic ``equiv`` proves equal to the same synthesis as attempt 3's)
+   * - locked bench on release 1.3's netlists (the patched synthesis and
+       attempt 3's layout; attempt 1's gave the same lines)
      - ``extremes`` fails from every start at "sample 1547, cycle 5660:
        expected 9f09 8000, seen 9f09 8001", its first former -32768
-       composite; the other eleven runs pass
+       composite; the other eleven runs pass on both netlists
    * - patched bench on the frozen RTL
      - the same three runs fail at the same samples as on release 1.2's
        netlists
 
-Not run yet: the evidence runs on attempt 3's netlist itself (its ``gatesim``
-in the sign-off run covers the patched bench), the release run, and the
-planted faults of the base and the release 1.2 ECO configurations under the
-new flow.
+Not run yet: the release run, and the planted faults of the base and the
+release 1.2 ECO configurations under the new flow.

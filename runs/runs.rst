@@ -271,3 +271,32 @@ global-route parasitics, as the stage column says.
      - 0
      - 0 (LVS pass)
      - 730,565
+   * - release 1.3 change, attempt 1 (``release_1_3.rst``)
+     - 83250da, routed with the route step of adc8d05
+     - final of the ECO on the release 1.2 layout; ``equiv`` and ``gatesim``
+       passed
+     - -7.953
+     - -16.532
+     - +0.047 fast
+     - 0
+     - not run
+     - 730,565
+   * - release 1.3 change, attempt 2 (``release_1_3.rst``)
+     - adc8d05 with a change script that was not committed
+     - final and part of the sign-off; every check that ran passed but
+       ``slack``
+     - -3.586
+     - -10.552
+     - +0.047 fast
+     - 0
+     - 0 (LVS pass)
+     - 730,565
+   * - release 1.3 change, attempt 3 (``release_1_3.rst``)
+     - 57221c7
+     - final and the whole sign-off of its configuration
+     - -1.313
+     - -2.550
+     - +0.047 fast
+     - 0
+     - see the record
+     - 730,565

@@ -33,3 +33,20 @@ sailingship_ce-eco,setup_slack_ns,0.308551
 sailingship_ce-eco,synth_cells,35450
 sailingship_ce-eco,timed_endpoints,25165
 sailingship_ce-eco,wire_length_um,2.25026e+06
+sailingship_ce-eco-saturation,bench_composite_msps,9.584
+sailingship_ce-eco-saturation,bench_cycles,10489
+sailingship_ce-eco-saturation,bench_latency_cycles,8
+sailingship_ce-eco-saturation,bench_update_cycles,607
+sailingship_ce-eco-saturation,cell_area_um2,730565
+sailingship_ce-eco-saturation,core_area_um2,2.51108e+06
+sailingship_ce-eco-saturation,die_area_um2,2.67579e+06
+sailingship_ce-eco-saturation,excepted_endpoints,1020
+sailingship_ce-eco-saturation,exceptions,16
+sailingship_ce-eco-saturation,hold_slack_ns,0.047169
+sailingship_ce-eco-saturation,max_delays_ns,8.695
+sailingship_ce-eco-saturation,period_ns,8.695
+sailingship_ce-eco-saturation,power_mw,25.7558
+sailingship_ce-eco-saturation,setup_slack_ns,-1.31347
+sailingship_ce-eco-saturation,synth_cells,35480
+sailingship_ce-eco-saturation,timed_endpoints,25169
+sailingship_ce-eco-saturation,wire_length_um,2.28101e+06

@@ -49,20 +49,15 @@ switch $fault {
         set target [tie_net sg13g2_tielo]
     }
     clear_open {
-        # Leave the clear term open at the gate that forms the flag's next state
-        set gate [driver [named_net eco_saturation_functional]]
-        set pin ""
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "eco_saturation_set_low"} {
-                set pin $iterm
-            }
-        }
+        # Leave the kept flag, which carries the clear term, open at the mux that forms the held term
+        set gate [driver [named_net eco_saturation_held]]
+        set pin [$gate findITerm A0]
         set target ""
     }
     set_unframed {
-        # Hold the frame_last input of the set term high
-        set gate [driver [named_net eco_saturation_set_low]]
-        set pin [$gate findITerm B1]
+        # Hold the frame_last input of the framed term high
+        set gate [driver [named_net eco_saturation_framed]]
+        set pin [$gate findITerm A0]
         set target [tie_net sg13g2_tiehi]
     }
     default {
