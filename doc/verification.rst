@@ -784,7 +784,9 @@ the rest of the project, so that the scripts, including the locked
 ``tb/operand_hold.sh``, run unchanged on the patched sources. The physical own
 checks run as for release 1.2, with the chain report that the ECO stage
 writes, and ``check-eco-wiring`` compares every untouched net with the
-release 1.2 layout.
+release 1.2 layout. That chain report keeps the base's ``wire_um`` figure in
+each chain's header, which the flag's link does not update; ``check-scan``
+reads only the lengths and the flops.
 
 The change is shown both ways on gate-level netlists. The patched bench fails
 on release 1.2's netlists (the base synthesis and the release 1.2 ECO

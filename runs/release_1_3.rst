@@ -123,8 +123,9 @@ spare buffer, the AOI22 of ``request_rdata[4]``, and the scan input of
 ``u_accumulator.accumulator_q[4]``). The route step took four passes: the
 first freed 12 held neighbours over three rounds and left five antenna
 violations, and the next three each joined spare diodes to the nets named
-(five, one and one). 177 nets are rerouted, 165 touched nets and the 12 freed
-neighbours.
+(five, one and one). ``rerouted_nets.txt`` lists 177 nets, the 165 touched
+nets and the 12 freed neighbours, of which the sign-off's ``frozen`` check
+counts 174 with wiring other than on the release 1.2 layout.
 ``eco/saturation.blocked`` leaves out the two spares that the router of
 attempt 1 could not reach.
 

@@ -59,7 +59,7 @@ Written-down weaknesses are listed in `doc/verification.rst`,
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
 | 1.2 | `ca260a3` | SIGNOFF PASS for the base (32 checks) and for the ECO layout (33 checks), every own check passing on both | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
-| 1.3 | not released (development build of `57221c7`) | setup missed on the release 1.3 layout, see `runs/release_1_3.rst` | setup -1.313 ns at `composite_i[0]`, hold +0.047 ns, `clk` 2.250 ns and 0.400 ns, gating 98.39%, 74 spares used, 177 nets rerouted, abstract unchanged |
+| 1.3 | not released (development build of `57221c7`) | setup missed on the release 1.3 layout, see `runs/release_1_3.rst` | setup -1.313 ns at `composite_i[0]`, hold +0.047 ns, `clk` 2.250 ns and 0.400 ns, gating 98.39%, 74 spares used, 174 nets rerouted, abstract unchanged, 25.8 mW workload at typical, idle 7.55% and partial 30.10% of full load |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
