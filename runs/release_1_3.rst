@@ -160,8 +160,11 @@ applicable. ``slack`` and ``goals`` failed on the setup miss:
    FAIL  goals  fail setup_slack_func_slow_1p08V_125C_ns: -1.3135 (at least 0.1)
 
 ``faults`` failed too, because the fault script still named two nets of
-attempt 1's change. With the names of attempt 3, ``--only faults`` caught all
-three: ``saturation_q_term_dropped`` and ``saturation_set_unframed`` by
+attempt 1's change. With the names of attempt 3 (commit ``a0c9e6a``), the
+whole configuration ran again without ``--record`` and gave SIGNOFF OPEN:
+31 checks passed, ``slack`` and ``goals`` open on the rows of
+``signoff/pending``, ``levels`` not applicable, and ``record`` equal to the
+recorded figures. The faults were caught as listed: ``saturation_q_term_dropped`` and ``saturation_set_unframed`` by
 ``equiv`` (the next state of ``composite_q[0]`` and of
 ``output_saturated_flag`` differ from the patched synthesis), and
 ``saturation_clear_open`` by ``gatesim`` (``extremes`` on the final netlist:

@@ -31,10 +31,11 @@ gave 0x8000 for -32768 and below), and the sticky bit `STATUS[4]`
 `output_saturated` is set when a loaded composite clips, cleared by writing 1
 and by the compute reset (reserved and 0 in earlier releases). The change,
 its patches, its own sign-off configuration `sailingship_ce-eco-saturation`
-and the three-layout `make signoff` are in place, and the development build
-of commit `57221c7`'s flow passes every check of that configuration that has
-finished except setup: after three different attempts at the gate-level
-change, the composite bit-0 registers miss setup at slow by 1.313 ns (I) and
+and the three-layout `make signoff` are in place. On the development build
+of commit `57221c7`'s flow the configuration gives SIGNOFF OPEN (31 checks
+passed, `slack` and `goals` open on the listed miss, `levels` not
+applicable), and every own check passes on that layout. After three
+different attempts at the gate-level change, the composite bit-0 registers miss setup at slow by 1.313 ns (I) and
 0.517 ns (Q). The zero test that tells -32768 from -32767 takes about 40
 two-input spares with the flag, while the five spare clusters within 200 um of
 the accumulator hold 25, so the change reaches clusters 300 to 550 um away
@@ -59,7 +60,7 @@ Written-down weaknesses are listed in `doc/verification.rst`,
 | 1.0 | `1490558` (recorded in `f392e28`) | SIGNOFF PASS, 32 checks, every own check passing | setup +0.069 ns, hold +0.023 ns, 31.2 mW workload at typical, idle 13.72% and partial 34.40% of full load, `clk` insertion 2.294 ns and skew 0.541 ns |
 | 1.1 | `78c2c9a` | SIGNOFF PASS, 32 checks, every own check passing | setup +0.154 ns, hold +0.046 ns, 25.8 mW workload at typical, idle 8.00% and partial 30.43% of full load, `clk` insertion 2.485 ns and skew 0.448 ns |
 | 1.2 | `ca260a3` | SIGNOFF PASS for the base (32 checks) and for the ECO layout (33 checks), every own check passing on both | base setup +0.196 ns, ECO +0.309 ns, hold +0.046 ns, 25.7 mW workload at typical, idle 7.52% and partial 29.96% of full load, `clk` insertion 2.250 ns and skew 0.400 ns |
-| 1.3 | not released (development build of `57221c7`) | setup missed on the release 1.3 layout, see `runs/release_1_3.rst` | setup -1.313 ns at `composite_i[0]`, hold +0.047 ns, `clk` 2.250 ns and 0.400 ns, gating 98.39%, 74 spares used, 174 nets rerouted, abstract unchanged, 25.8 mW workload at typical, idle 7.55% and partial 30.10% of full load |
+| 1.3 | not released (development build of `57221c7`) | SIGNOFF OPEN, 31 checks passed, setup missed and listed, every own check passing; no release run yet | setup -1.313 ns at `composite_i[0]`, hold +0.047 ns, `clk` 2.250 ns and 0.400 ns, gating 98.39%, 74 spares used, 174 nets rerouted, abstract unchanged, 25.8 mW workload at typical, idle 7.55% and partial 30.10% of full load |
 
 Release 1.1 keeps the outline, pins and supply straps of 1.0, so it drops into
 the place that the 1.0 abstract defines, and adds a second level of seven
