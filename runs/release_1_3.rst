@@ -106,10 +106,12 @@ buffer within 60 um (1.52 ns), and on through clusters 37, 41, 49 and 44:
 The extra load on the frame sum bits also takes the other composite bits from
 +1.59 to +2.85 ns down to +0.34 to +2.32 ns. What limits the change is the
 spare provision: one cell of each kind a cluster, clusters 150 to 300 um
-apart, and size-1 logic spares. A fourth attempt would need the early zero
-test to take all its gates from one or two clusters with their strong
-buffers, or more logic spares near the accumulator, which only a new base
-can give.
+apart, and size-1 logic spares. A variant that gathered the early zero test round its last gate, let
+the two channels take turns within each level and looked 120 um for a strong
+buffer was placed but not routed, because its late NORs still landed 324 to
+399 um from their frame-sum bits and its early NORs 240 to 366 um from their
+last gate. Closing the miss needs more logic spares near the accumulator,
+which only a new base can give.
 
 Change as built
 ---------------
