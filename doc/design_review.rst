@@ -194,7 +194,7 @@ release 1.1 run (*Release 1.1 run*).
        free spare that can serve its function, placed from the register back
        so that the late end of the tree gets the nearest spares; the finding
        held: after three attempts the bit-0 registers still miss setup by
-       1.313 ns (I) and 0.517 ns (Q), because 25 logic spares lie within
+       1.313 ns (I) and 0.517 ns (Q), because 28 logic spares lie within
        200 um against about 40 gates, and the miss stays open
      - the composite endpoints' slack before and after in the release
        record of release 1.3 (its development run), and the sign-off slack

@@ -10,7 +10,7 @@ attempts at the gate-level change left the composite bit-0 registers short of
 setup at the slow corner, and the best of them misses by 1.313 ns.
 
 All figures below come from ``build/sailingship_ce-eco-saturation``, built
-by ``flow/metal_eco.sh`` (four threads and eight for routing) from
+by ``flow/metal_eco.sh`` at eight threads from
 ``build/sailingship_ce-eco``, the development build of the release 1.2 ECO
 layout that equals the release (``runs/release_1_2.rst``), and from the
 sign-off run ``signoff run signoff/sailingship_ce-eco-saturation.toml
@@ -30,8 +30,19 @@ two frame sums, which span (1623, 30) to (2086, 129) um:
                         2.244 2.186 2.260 2.027 2.011 2.224 2.133 2.775   (bits 0 to 15)
    composite_q D slack  1.774 1.727 1.687 1.815 1.820 1.817 1.777 2.083
                         1.713 1.781 1.589 1.932 1.908 1.722 1.758 2.846
-   free spares within 200 um: 5 of each kind (inv, buf_8, nand2, nor2, a21oi,
-   o21ai, xor2, xnor2, mux2, dfrbpq_1, slgcp), 10 antenna diodes
+   before: inv    sg13g2_inv_1       5 free within 200 um
+   before: buf    sg13g2_buf_8       5 free within 200 um
+   before: nand2  sg13g2_nand2_1     6 free within 200 um
+   before: nor2   sg13g2_nor2_1      6 free within 200 um
+   before: aoi21  sg13g2_a21oi_1     5 free within 200 um
+   before: oai21  sg13g2_o21ai_1     5 free within 200 um
+   before: xor2   sg13g2_xor2_1      6 free within 200 um
+   before: xnor2  sg13g2_xnor2_1     5 free within 200 um
+   before: mux2   sg13g2_mux2_1      6 free within 200 um
+   before: flop   sg13g2_dfrbpq_1    5 free within 200 um
+   before: gate   sg13g2_slgcp_1     5 free within 200 um
+   before: diode0 sg13g2_antennanp   10 free within 200 um
+   before: diode1 sg13g2_antennanp   10 free within 200 um
 
 Arrival at slow of the frame-sum bits on that layout, in ns:
 
@@ -45,9 +56,9 @@ Arrival at slow of the frame-sum bits on that layout, in ns:
 
 Exactly -32768 is told apart from -32767 only by a zero test of bits 14 to 0,
 15 inputs a channel. With two-input spares that is 14 gates a channel, and
-the change needs about 40 logic spares with the flag, against 25 two-input
-logic spares (one NAND2, NOR2, A21OI, O21AI and MUX2 a cluster) in the five
-clusters within 200 um.
+the change needs about 40 logic spares with the flag, against 28 two-input
+logic spares (NAND2, NOR2, A21OI, O21AI and MUX2, one of each a cluster)
+within 200 um.
 
 Attempts
 --------

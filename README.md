@@ -37,8 +37,8 @@ passed, `slack` and `goals` open on the listed miss, `levels` not
 applicable), and every own check passes on that layout. After three
 different attempts at the gate-level change, the composite bit-0 registers miss setup at slow by 1.313 ns (I) and
 0.517 ns (Q). The zero test that tells -32768 from -32767 takes about 40
-two-input spares with the flag, while the five spare clusters within 200 um of
-the accumulator hold 25, so the change reaches clusters 300 to 550 um away
+two-input spares with the flag, while 28 such spares lie within 200 um of
+the accumulator, so the change reaches clusters 300 to 550 um away
 with size-1 spares. `runs/release_1_3.rst` records the attempts, the change
 list, the evidence runs and the figures. The release run from a clean
 checkout has not been made.
