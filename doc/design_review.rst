@@ -228,7 +228,7 @@ release 1.1 run (*Release 1.1 run*).
        4 in; the evidence is that the locked bench fails ``extremes`` on the
        release 1.3 netlist at its first 0x8000 composite, and that the
        patched bench fails on the release 1.2 netlist
-     - the evidence runs in the release record, and the mutants of the
+     - the evidence runs in *Release 1.3 development run*, and the mutants of the
        patched RTL in the release 1.3 configuration
    * - DR-22
      - the composite register's D follows the frame sum in every cycle, so a

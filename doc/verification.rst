@@ -794,7 +794,7 @@ layout) in ``extremes``, ``ahb`` and ``resets`` at their first composite of
 -32768 or below, and passes the other nine runs. The locked bench fails on
 release 1.3's netlists in ``extremes`` alone, at its first former -32768
 composite, because the locked bench masks every STATUS read to bits 3 to 0.
-The release record gives the lines.
+*Release 1.3 development run* gives the lines.
 
 The rule that a new clip wins over a clear in the same cycle is played but
 not observed: a clear that loses to the clip and a clear that wins leave the
