@@ -297,5 +297,11 @@ Evidence
      - the same three runs fail at the same samples as on release 1.2's
        netlists
 
-Not run yet: the release run, and the planted faults of the base and the
-release 1.2 ECO configurations under the new flow.
+The release 1.2 ECO configuration, whose models now sit in
+``views/release_1_2/`` and whose wiring fault now names its build folder,
+passed ``--only rebuilt,faults`` on its development build (``rebuilt`` 3 of
+3, ``faults`` 3 of 3).
+
+Not run yet: the release run, and the base configuration's planted faults
+under the new flow (``check-gating`` and ``check-spares``, which two of them
+judge, changed).
