@@ -303,5 +303,5 @@ passed ``--only rebuilt,faults`` on its development build (``rebuilt`` 3 of
 3, ``faults`` 3 of 3).
 
 Not run yet: the release run, and the base configuration's planted faults
-under the new flow (``check-gating`` and ``check-spares``, which two of them
-judge, changed).
+under the new flow (``check-gating``, which ``clock_gates_bypassed`` judges,
+changed).
