@@ -302,6 +302,10 @@ The release 1.2 ECO configuration, whose models now sit in
 passed ``--only rebuilt,faults`` on its development build (``rebuilt`` 3 of
 3, ``faults`` 3 of 3).
 
-Not run yet: the release run, and the base configuration's planted faults
-under the new flow (``check-gating``, which ``clock_gates_bypassed`` judges,
-changed).
+``check-gating`` changed to count a spare flop that a change has clocked.
+Run by hand on a copy of the base's synthesis with the fault
+``clock_gates_bypassed`` planted, it still fails ("FAIL gating: 0.00% of
+flops behind clock gates"); the base configuration's own fault run under the
+new flow has not been made.
+
+Not run yet: the release run.
