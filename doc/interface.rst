@@ -213,7 +213,8 @@ written.
 A satellite is enabled in frame ``k`` when its ``SAT_ENABLE`` bit is 0 in
 frame ``k - 1`` (or ``k`` is the first frame after a compute reset) and 1 in
 frame ``k``. This is the enable event that the history counts and the fading
-processor use.
+processor use. Only complete frames count for the enable event, the history
+counts and a lane's run, so a dropped frame changes none of them.
 
 Fading processor
 ----------------
@@ -233,8 +234,10 @@ frames that complete every 64th composite sample. At the end of trigger frame
    into the pending gains. The swap at the next trigger frame makes them
    active.
 
-Gains therefore change only at the end of a trigger frame, whatever the gaps
-in the input. The first gains after a compute reset are used from frame 128.
+A trigger frame with no satellite enabled starts no update, but its gain swap
+still takes place. Gains therefore change only at the end of a trigger frame,
+whatever the gaps in the input. The first gains after a compute reset are used
+from frame 128.
 
 An update takes at most 691 cycles (90% of the 768 cycles of 64 frames), so it
 has always finished by the next trigger frame. If it has not, the engine sets
@@ -434,6 +437,12 @@ Status bits
      - sticky, write 1 to clear
      - a composite sample was clipped
 
+If the sample that causes the change is on the ports in cycle ``n``, a wrong
+slot sets ``slot_error`` and slot 11 of a complete frame steps
+``FRAME_COUNT`` in cycle ``n + 2``, and slot 11 of a trigger frame raises
+``update_busy`` in cycle ``n + 4``. ``UPDATE_CYCLES`` changes in the cycle in
+which ``update_busy`` falls.
+
 ``output_saturated`` is set when a composite sample is loaded whose frame sum
 of I or Q lies outside -32767 to 32767, a sum of exactly -32768 included. It
 is 1 from the ``clk`` edge at which ``composite_valid`` rises with that
@@ -494,8 +503,8 @@ Bus transfers
 
 The slave gives zero-wait OKAY responses to idle transfers and to
 ``BLOCK_ID`` and ``BLOCK_STATUS``. A transfer to the compute domain is passed
-through the crossing and gets wait states until it completes, about ten
-``hclk`` cycles. A parameter read waits, in addition, for a running update to
+through the crossing and gets at most ten ``hclk`` wait states at the rated
+clocks. A parameter read waits, in addition, for a running update to
 end (up to about 700 ``clk`` cycles). A parameter write completes as soon as
 the engine holds it, and waits only when an earlier parameter write is still
 held. Transfers complete in order, and a read returns the result of every
@@ -504,7 +513,10 @@ write that completed before it.
 These transfers end with the two-cycle ERROR response (``hreadyout`` low with
 ``hresp`` high, then both high): an address outside the map, ``hsize`` other
 than word, ``haddr[1:0]`` other than 0, and any transfer to the compute
-domain while ``BLOCK_STATUS.compute_in_reset`` is 1.
+domain while ``BLOCK_STATUS.compute_in_reset`` is 1. The ERROR response
+follows the address phase with no wait state. For a transfer that is already
+waiting, it starts at the first ``hclk`` edge at which ``compute_in_reset`` is
+1.
 
 Resets
 ------
@@ -534,24 +546,31 @@ bypassed.
      - 10 ``hclk`` cycles
      - power-up reset
 
-Compute reset alone. The sample port ignores input while ``rst_n`` is low and
-in the first two ``clk`` cycles after it rises, and ``composite_valid`` stays
-low. The engine then waits for slot 0 as described above. Within three
-``hclk`` edges after ``rst_n`` falls ``BLOCK_STATUS.compute_in_reset`` is 1,
-and it clears on the fourth ``hclk`` edge after ``rst_n`` rises. While it is 1,
-every transfer to the compute domain ends with ERROR, including one that was
-waiting for the crossing. A transfer that completed with OKAY just before the
-flag was set may still be lost by the reset. The parameter RAM is undefined
-after a compute reset, because the reset can interrupt a write, so software
-must write every parameter word that it uses before enabling satellites
-again. A transfer to ``BLOCK_ID`` or ``BLOCK_STATUS`` works throughout.
+Compute reset alone. After a compute reset every setting, ``STATUS``,
+``UPDATE_CYCLES`` and ``FRAME_COUNT`` read 0. The sample port ignores input
+while ``rst_n`` is low and at the first two rising ``clk`` edges after it
+rises, and ``composite_valid`` stays low. The sample at the third edge is the
+first that counts, and the engine then waits for slot 0 as described above.
+Within three ``hclk`` edges after ``rst_n`` falls
+``BLOCK_STATUS.compute_in_reset`` is 1, and it clears on the fourth ``hclk``
+edge after ``rst_n`` rises, so an address phase at that edge still sees 1.
+While it is 1, every transfer to the compute domain ends with ERROR, including
+one that was waiting for the crossing. A transfer that completed with OKAY
+just before the flag was set may still be lost by the reset. The parameter RAM
+is undefined after a compute reset, because the reset can interrupt a write,
+so software must write every parameter word that it uses before enabling
+satellites again. A transfer to ``BLOCK_ID`` or ``BLOCK_STATUS`` works
+throughout.
 
-Fabric reset alone. While ``hresetn`` is low and for two ``hclk`` cycles after
-it rises, the slave ignores transfers and drives ``hreadyout`` high, ``hresp``
-low and ``hrdata`` 0. Samples, composites and updates go on. A transfer in
-flight is either carried out whole in the compute domain or not at all, and
-gets no response. The first transfer after the reset may wait a few extra
-cycles while the crossing returns to idle.
+Fabric reset alone. While ``hresetn`` is low and at the first two rising
+``hclk`` edges after it rises, the slave ignores transfers and drives
+``hreadyout`` high, ``hresp`` low and ``hrdata`` 0. Samples, composites and
+updates go on. A transfer in flight is either carried out whole in the compute
+domain or not at all, and gets no response. The first transfer to the compute
+domain after the reset waits until the crossing is idle again. If the reset
+cut off a parameter transfer that was waiting for an update, this lasts until
+that update ends, as for a parameter read. ``BLOCK_ID`` and ``BLOCK_STATUS``
+do not wait.
 
 Both resets together have the effects of each.
 
@@ -586,7 +605,7 @@ Requests that meet
      - ERROR, or OKAY if the transfer completed before the flag was set; see
        Resets
    * - fabric reset and a bus transfer
-     - carried out whole or not at all, with no response
+     - carried out whole or not at all, with no response; see Resets
    * - sticky status event and a write of 1 to its ``STATUS`` bit
      - the event wins in the same ``clk`` cycle; seen from the bus the order
        is free while the write passes through the crossing (Status bits)
